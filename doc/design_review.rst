@@ -1,0 +1,189 @@
+.. ------------------------------------------------------------------------
+.. design_review.rst  Review findings on the plan and their fixes
+.. ------------------------------------------------------------------------
+
+=========================
+Sanicle-PCL Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported each fault with the case that shows it (R1 to R14). A
+second reading of the fixed plan found four more (C1 to C4). Every fix is now
+part of the specification. The table lists each finding with the test or run
+that covers it. Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Commit A is accepted and ``rst_n`` is then held for 10 us. The ``clk``
+       side never acknowledges, the next staging write waits for A, and
+       ``hreadyout`` stays low for about 5,000 ``hclk`` cycles, so the fabric
+       is blocked.
+     - serious
+     - The core reset reaches ``hclk`` through its own synchronizer
+       (``CORE_RESET``). While it is set a ``COMMIT`` gets ERROR at once, a
+       pending request is dropped and ``LOST`` records the lost commit. Staging
+       writes wait only for the copy, and every wait state is bounded.
+     - ``+test=reset_core``, ``+test=handshake_phases``
+   * - R2
+     - Commit A's token runs toward the action table when ``hresetn`` clears
+       the ``hclk`` side. Commit B raises the request, A's acknowledge is taken
+       as B's, and B is reported done but never written. A staging register
+       cleared by ``hresetn`` could also commit zeros.
+     - serious
+     - The acknowledge rises when the word is copied and falls only after the
+       token has passed the last table and the request is low. After
+       ``hresetn`` the handshake counts as busy for two cycles while the
+       acknowledge synchronizer fills, and no request is raised while the
+       synchronized acknowledge is high. The staging register has no reset.
+     - ``+test=reset_ahb``, ``+test=handshake_phases``
+   * - R3
+     - Taps 20 ps apart, the top's tree 30 ps off the partitions' and SRAM
+       clocks 40 ps early gave 90 to 120 ps between sinks before leaf spread
+       and OCV, against 100 ps. The early SRAM clocks also shrank to about
+       21 ps at FF, short of the SRAMs' 50 ps hold.
+     - serious
+     - Skew is budgeted as 20 ps between taps, 10 ps between the top's and
+       the partitions' trees, 25 ps of leaf spread and 40 ps of OCV (95 ps),
+       measured over every flop and SRAM clock pin at SS with derates. SRAM
+       clocks are not fed early, and SRAM hold is met by one delay cell on each
+       shared net.
+     - clock report (flat timing)
+   * - R4
+     - Partition leaves at 260 + 290 ps become 577 ps with the 5% derate, and
+       a top tree 30 ps later reaches 609 ps, over the 595 ps limit.
+     - moderate
+     - The H-tree gets 240 ps, each partition at most 290 ps and the top 260
+       to 290 ps, with 27 ps of derate and 38 ps in reserve. Insertion is read
+       from derated late arrivals.
+     - clock report (flat timing)
+   * - R5
+     - A result FIFO sized to the 19 results in flight, with a 22-edge credit
+       loop (latency, pop, registered return, registered ``key_ready``),
+       gives 19/22 = 0.86 keys per cycle.
+     - moderate
+     - 22 credits and 22 FIFO entries, counting the output register, which is
+       the result register. One more of each for every register added to the
+       loop.
+     - ``+test=workload``, ``+test=backpressure``
+   * - R6
+     - With ``HIT_STAGES`` at 6 and rules 0 to 6 and 256 matching, the result
+       listed 0 to 5 and then 256, and rule 6 was missing.
+     - moderate
+     - Each partition raises ``hit_more`` when matches remain after its last
+       stage, and the merge appends nothing after such a partition, so the
+       result is always a correct prefix.
+     - ``+test=match_counts``, with 0, 1, ``HIT_STAGES``, ``HIT_STAGES`` + 1
+       and 256 matches in one partition, also with ``HIT_STAGES`` = 6
+   * - R7
+     - Mirroring one master keeps its north edge on the channel and its east
+       edge on the column, but the key chain alternates channel and column
+       hops, so a single key-out edge gave a 190 um hop along a crowded
+       channel.
+     - moderate
+     - ``kin_*`` on the east edge and ``kout_*`` on the north edge, both near
+       the corner that faces the centre, giving hops of about 26, 54 and
+       26 um.
+     - floorplan check
+   * - R8
+     - After ``rst_n`` alone the key-bit selection returned to its default, so
+       the group-select table was read at other addresses and partitions
+       skipped their reads with no error.
+     - moderate
+     - The selection is table state, written only by commits, kept through
+       both resets and undefined after power-up until written.
+     - ``+test=keysel_reset``
+   * - R9
+     - The kit's SRAM models are an empty stub or OR each write into the old
+       word and drive X when not read, so a rewritten action read back as the
+       OR of both words.
+     - moderate
+     - Each wrapper's macro has a project model in which a write replaces the
+       word and an unread output is unknown, and every consumer masks an
+       unread output.
+     - ``+test=overwrite``, with a word overwritten by one with fewer bits set
+       in every table
+   * - R10
+     - A clock gate enabled by the stage's own valid bit stopped the stage
+       behind a bubble, so its valid bit stayed set, the next stage loaded the
+       same key twice, and a reset in that time never reached it.
+     - moderate
+     - Clock gates serve data registers only, enabled by the incoming valid
+       bit. Valid bits, credits, pointers, handshake state and synchronizers
+       stay on the free-running clock.
+     - ``+test=bubbles``, with duplicate results checked by the scoreboard
+   * - R11
+     - Through the synchronizers ``key_ready`` stays high for two or three
+       ``clk`` cycles after ``rst_n`` falls, and a ``COMMIT`` in that window
+       gets OKAY, which outcomes stated against the raw pins did not allow.
+     - minor
+     - Every reset outcome is stated in synchronized cycles, from the pin's
+       edge to the first cycle in which each port again accepts a transfer.
+     - ``+test=reset_core``, ``+test=reset_ahb``, each with keys offered
+       during the reset and an access in the first cycle after it
+   * - R12
+     - Sending all 32 group enables to partition 0 needs a partition number
+       inside each partition, which identical netlists do not have.
+     - minor
+     - The top delays each partition's eight enables to meet its key and
+       drives them on ``gen[7:0]``.
+     - ``+test=random_commits``
+   * - R13
+     - A partition clock pin at the centre of the outline falls on the seam of
+       the two middle SRAM columns, where no root buffer can be placed.
+     - minor
+     - The pin is at mid-height over the logic channel nearer the top's
+       column, and the mirrored copies stay symmetric about the block's
+       centre, which also shortens the H-tree.
+     - floorplan check, clock report (flat timing)
+   * - R14
+     - At a 140 um bump pitch the top's drop reaches about 2%, all of its
+       share of the 3% limit.
+     - minor
+     - Feed points on M9 on a 100 um pitch for each rail, stated in the
+       integration notes.
+     - IR analysis
+   * - C1
+     - A core reset between the acknowledge and the action table's write lost
+       the word without setting ``LOST``, because the commit no longer counted
+       as outstanding once the acknowledge had fallen.
+     - serious
+     - A commit is outstanding until two ``hclk`` cycles after the synchronized
+       acknowledge is seen low, and ``LOST`` is set if ``CORE_RESET`` rises
+       within that window.
+     - ``+test=handshake_phases``, ``+test=reset_core``
+   * - C2
+     - An asynchronous assertion of ``rst_n`` could let an SRAM sample a write
+       enable while its address select changes, and write a wrong word.
+     - serious
+     - Every reset is synchronized on both edges, and every ``clk``-domain flop
+       uses a synchronous reset, so SRAM enables, write enables and address
+       selects are timed as data.
+     - ``+test=reset_core``, ``+test=keysel_reset``, which check the tables
+       after resets in mid-traffic
+   * - C3
+     - The top's IR analysis carried only the top's own SRAM power (14 mW),
+       under 5% of the partitions' SRAM load (288 mW).
+     - moderate
+     - The top's analysis gives each partition 72 mW of SRAM power plus its
+       measured logic and clock power, drawn at its M6 supply pins.
+     - IR analysis
+   * - C4
+     - Software could not tell when a commit takes effect, because the
+       ordering point is the bubble and not the AHB response.
+     - moderate
+     - ``STATUS.BUSY`` clears only after the last table write, so keys
+       accepted after ``BUSY`` reads 0 see the new contents. The bubble is
+       stated as the ordering point.
+     - ``+test=commit_busy``, ``+test=random_commits``

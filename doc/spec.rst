@@ -1,0 +1,766 @@
+.. ------------------------------------------------------------------------
+.. spec.rst  Specification of the Sanicle-PCL classifier
+.. ------------------------------------------------------------------------
+
+=========================
+Sanicle-PCL Specification
+=========================
+
+1 Design
+========
+
+Sanicle-PCL is the multi-match packet classifier of one ingress pipeline of
+a security switch ASIC. In every cycle of its 1.19 GHz clock it accepts one
+108-bit key with a 16-bit tag, compares the key with up to 1,024 ternary
+rules, and returns the first eight matching rules in priority order with the
+64-bit action of the first. The header parser drives the key link from the
+west, the policer takes the result link to the north, and software writes
+the tables through an AHB-Lite port on the south edge. The block is built in
+ASAP7 as one top level, ``pcl_top``, with four instances of one hardened
+partition, ``pcl_part``.
+
+The clock rate follows from the line rate. A 64-byte frame takes 84 bytes of
+an 800 Gb/s line with its preamble and gap, which gives 1.19 frames per
+nanosecond, so the block must take one key in every cycle.
+
+The rule store is sliced by key bits. Each partition holds 256 rules in
+eighteen 64 x 256 SRAMs, one for each 6-bit slice of the key. Word *v* of
+SRAM *i* holds the vector of the partition's rules that accept the value *v*
+in slice *i*, so the AND of the eighteen words read for a key is the
+partition's 256-bit match vector. A chain of find-first-and-clear stages
+turns the vector into rule indices, one per stage, as the multi-match
+prioritizer of *A Customized TCAM Architecture for Multi-Match Packet
+Classification* (section III) does over several cycles. Here the chain is
+unrolled, so that the block takes a key in every cycle. A group-select table
+at the top plays the part of the partition selection of the same paper
+(section V). Its word enables 32 groups of 32 rules, and a partition with no
+group enabled does not read its SRAMs.
+
+Priority follows the rule number. Rule *R* (0 to 1023) is local rule
+*R* mod 256 of partition *R*/256, and lower numbers rank higher, so
+partition 0 holds the highest-priority rules.
+
+A rule *R* matches a key *K* when both of these hold:
+
+- bit *R*/32 of the group-select word at address *G(K)* is 1,
+- for every slice *i* from 0 to 17, bit *R* mod 256 of word
+  ``K[6i+5:6i]`` of match SRAM *i* of partition *R*/256 is 1.
+
+Bit *j* of the group-select address *G(K)* is ``K[sel_j]`` when the
+selection index ``sel_j`` is below 108, and 0 otherwise. The result lists
+the matching rules in increasing order, cut as section 4 describes. Software
+derives the match words from its ternary rules and must enable every group
+that can match a key with a given address. The hardware only masks.
+
+2 Names
+=======
+
+The names in this table are fixed, because the locked limits, the
+constraints and the floorplan scripts use them.
+
+==========================================  ==============================================================
+Item                                        Name
+==========================================  ==============================================================
+Top level                                   ``pcl_top``
+Partition                                   ``pcl_part``, instances ``u_part0`` to ``u_part3``
+Core clock and reset                        ``clk``, ``rst_n``
+AHB clock and reset                         ``hclk``, ``hresetn``
+Modes                                       ``func``, and ``shift`` (scan shift)
+Key link, west edge                         ``key_valid``, ``key_ready``, ``key_data[107:0]``, ``key_tag[15:0]``
+Result link, north edge                     ``res_valid``, ``res_ready``, ``res_data[163:0]``
+AHB-Lite, south edge                        ``hsel``, ``haddr[11:0]``, ``htrans``, ``hwrite``, ``hsize``,
+                                            ``hburst``, ``hprot``, ``hwdata[31:0]``, ``hready``,
+                                            ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+Scan, south edge                            ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+Encoder stages per partition                ``HIT_STAGES`` (``rtl/pcl_params.vh``), planned 8, accepted 6 to 8
+Match SRAM, group-select, action macros     ``fakeram7_64x256``, ``fakeram7_256x32``, ``fakeram_256x64``
+==========================================  ==============================================================
+
+The partition's ports are grouped by interface with these prefixes. All four
+instances share one netlist, so nothing in a partition depends on its
+position. The ports themselves are listed in the Sanicle-PCL Interface
+document.
+
+=========================  ==================================================  ====================
+Interface                  Ports                                               Edge (own frame)
+=========================  ==================================================  ====================
+Key in                     ``kin_valid``, ``kin_key``                          east, near the NE corner
+Key out                    ``kout_valid``, ``kout_key``                        north, near the NE corner
+Group enables              ``gen[7:0]``                                        east
+Table write                ``wr_en``, ``wr_mem``, ``wr_addr``, ``wr_data``     east
+Hits                       ``hit_valid``, ``hit_count``, ``hit_more``,         east
+                           ``hit_rule``
+Reset and scan             ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   east
+Clock                      ``clk``                                             M6 pin inside the outline
+=========================  ==================================================  ====================
+
+The RTL has one module for each of these units.
+
+=======================  ===============================================================
+Module                   Unit
+=======================  ===============================================================
+``pcl_part``             hardened partition
+``pcl_match_and``        AND of the nine SRAM reads of one logic channel
+``pcl_ffc_stage``        one find-first-and-clear stage
+``pcl_input_stage``      key input register, credits, bubble insertion, ``key_ready``
+``pcl_merge_stage``      one step of the running merge
+``pcl_result_fifo``      result FIFO, whose output register is the result register
+``pcl_ahb_regs``         AHB-Lite slave, staging register, commit request, status
+``pcl_commit_ctrl``      ``clk`` side of a commit, write register, acknowledge
+``pcl_sram_match``       wrapper of the match SRAM
+``pcl_sram_gsel``        wrapper of the group-select SRAM
+``pcl_sram_action``      wrapper of an action SRAM
+``pcl_clock_gate``       wrapper of the clock gate cell
+``pcl_sync2``            two-flop synchronizer without reset
+=======================  ===============================================================
+
+3 Pipeline
+==========
+
+Edges are counted from the accept edge *A*, the rising ``clk`` edge at which
+``key_valid`` and ``key_ready`` are both high. The table gives the edge at
+which each step is registered, with *p* the partition (0 to 3) and *H* equal
+to ``HIT_STAGES``. The last column gives the edges for *H* = 8.
+
+===================  ====================================================================  =========  ==============
+Edge                 Registered                                                            Level      *H* = 8
+===================  ====================================================================  =========  ==============
+A                    key, tag and valid in the input register, or the write token          top        A
+A+1                  group-select SRAM samples *G(K)*, key moves on                        top        A+1
+A+2                  32 group enables registered, key, valid and ``gen`` of                top        A+2
+                     partition 0 driven to ``u_part0``
+A+3+p                ``kin`` register of partition *p* (key, valid, ``gen``, ``wr_*``)     partition  A+3 to A+6
+A+4+p                eighteen SRAMs sample the key slices, enabled when the slot           partition  A+4 to A+7
+                     is valid and any ``gen`` bit is set, or for a write
+A+5+p                AND of the eighteen reads, masked by the expanded group enables,      partition  A+5 to A+8
+                     in the match register
+A+6+p to A+5+H+p     find-first-and-clear stages, one hit each                             partition  A+6 to A+16
+A+6+H+m              merge step *m* appends partition *m*'s list (*m* = 0 to 3)            top        A+14 to A+17
+A+10+H               action SRAM of the first hit samples its address                      top        A+18
+A+11+H               result register loaded, ``res_valid`` high after this edge            top        A+19
+===================  ====================================================================  =========  ==============
+
+The latency from the accept edge to the edge after which ``res_valid`` is
+high is therefore 11 + ``HIT_STAGES`` cycles when no earlier result waits in
+the FIFO. This gives 19 cycles with eight stages, 18 with seven and 17 with
+six, against the limit of 22. The result can be taken at the next edge
+(A+20 with eight stages).
+
+The tag waits in a delay line at the top, and partition *p*'s eight group
+enables wait *p* cycles in another, so that each partition gets its own
+enables with its key. Partition *p* above 0 takes its key from partition
+*p*-1's ``kout`` port. Every partition input is captured in a register
+before any logic except buffers, and every partition output and every output
+of the top comes straight from a register, so each boundary is one
+register-to-register path with a budget.
+
+4 Matching and merge
+====================
+
+4.1 Find-first-and-clear
+------------------------
+
+Bit 0 of a match vector is local rule 0, the highest priority. A stage takes
+a vector *v*, reports the position of its lowest set bit as its hit, and
+passes on *v* with that bit cleared. A stage with *v* = 0 reports no hit, so
+each stage reports at most one. A partition's ``hit_count`` is the number of
+stages that found a hit, ``hit_rule`` slot *s* holds the hit of stage *s* + 1
+for *s* below ``hit_count``, and the other slots read zero. ``hit_more`` is
+set when the vector left after the last stage is not zero. Each stage uses a
+log-depth prefix OR and a parallel encoder, and its registers stand beside
+each other in the logic channel.
+
+4.2 Merge and the prefix rule
+-----------------------------
+
+The merge keeps a running list of up to eight rules, its count and a stop
+flag, all cleared for each key. At step *m* the list takes partition *m*'s
+hits, unless stop is set. The hits are appended as rule numbers
+{*m*, ``hit_rule[s]``} from slot ``count`` on, the list is cut at eight, the
+count becomes the smaller of 8 and ``count`` + ``hit_count``, and stop is set
+when partition *m* raised ``hit_more``. The action is read for rule0 when the
+count is above zero and is zero otherwise.
+
+The result is always a correct prefix of the matching rules in priority
+order. A partition that stopped with matches left ends the list, because
+every rule of a later partition ranks below the ones it left. With eight
+stages the count is below eight only when fewer than eight rules match. With
+fewer stages the count can be below eight while more rules matched.
+
+4.3 Example
+-----------
+
+With ``HIT_STAGES`` = 6, let rules 0 to 6 and 256 match a key. The table
+shows the partition outputs and the list after each merge step.
+
+=====  ================================================  ===============================
+Step   Partition *m* outputs                             List after the step
+=====  ================================================  ===============================
+0      count 6, rules 0, 1, 2, 3, 4, 5, ``hit_more`` 1   0, 1, 2, 3, 4, 5 (count 6), stop
+1      count 1, rule 0, ``hit_more`` 0                   unchanged, stop was set
+2      count 0, ``hit_more`` 0                           unchanged
+3      count 0, ``hit_more`` 0                           unchanged
+=====  ================================================  ===============================
+
+The result has count 6, rules 0 to 5 in slots 0 to 5, zero in slots 6 and 7,
+and the action of rule 0. Rule 256 is left out, because rule 6 ranks above
+it and was not reported. With eight stages partition 0 reports rules 0 to 6
+with ``hit_more`` at 0, partition 1 adds rule 256, and the result holds
+rules 0 to 6 and 256 with count 8.
+
+5 Credits and result FIFO
+=========================
+
+Back-pressure uses credits, so that the pipeline never stalls and no stall
+signal crosses a partition. The input stage holds 22 credits. A credit is
+taken at the accept edge. At a pop edge *P* (``res_valid`` and ``res_ready``
+both high) the FIFO loads a credit return register at its north end. The
+input stage counts the return into ``key_ready`` at *P* + 1, and the freed
+credit can take a key at *P* + 2. ``key_ready`` is high only while a credit
+is free and no bubble is being inserted.
+
+A credit taken at *A* can be used again at *A* + 22 at the earliest, as this
+table shows for eight stages. The loop therefore holds 22 credits when the
+block takes a key in every cycle.
+
+=================================================  ========  =====
+Step                                               Edge      Adds
+=================================================  ========  =====
+Latency, accept to result register                 A+19      19
+Pop, which loads the credit return register        A+20      1
+Registered return counted into ``key_ready``       A+21      1
+Registered ``key_ready`` takes the next key        A+22      1
+Total                                                        22
+=================================================  ========  =====
+
+At most 22 results are outstanding, so the result FIFO has 22 entries,
+counting its output register, which is the result register. A push never
+meets a full FIFO. An empty FIFO passes a result straight into the output
+register. Each register added to the loop adds one credit and one entry.
+With fewer stages the loop is shorter and the 22 credits are kept. The write
+token of a commit takes no credit and yields no result, so a commit
+completes even while no credit is free.
+
+6 Table writes
+==============
+
+6.1 Commit
+----------
+
+Software writes one whole word at a time. It fills the staging register
+(eight 32-bit words ``STAGE0`` to ``STAGE7`` and ``TARGET``) in the ``hclk``
+domain and then writes ``COMMIT``. A four-phase request and acknowledge,
+each synchronized by two flops, moves the word into the write register of
+the ``clk`` domain in these steps:
+
+1. The ``hclk`` side raises the request when it answers ``COMMIT`` with OKAY.
+2. The ``clk`` side sees the request, copies the staging register and target
+   into its write register, raises the acknowledge and asks the input stage
+   for a bubble.
+3. The ``hclk`` side sees the acknowledge and drops the request. From here
+   a staging write no longer waits.
+4. The input stage holds ``key_ready`` low for one cycle and loads a write
+   token into the input register instead of a key. The edge at which it does
+   so is the bubble edge *B*. No key is accepted at *B*.
+5. The target table is written as the token passes its read stage.
+6. The ``clk`` side drops the acknowledge once the token has passed the
+   action table's stage and the request is low.
+7. The ``hclk`` side sees the acknowledge low. The commit stays outstanding
+   for two more ``hclk`` cycles and is then complete.
+
+The staging register is held while the request is high and the word is not
+yet copied, so the copy needs no synchronizer. Its path to the write
+register is bounded by a maximum delay on the data path alone (section 10.7).
+The write register holds the word until the acknowledge falls.
+
+6.2 Write stages
+----------------
+
+Each commit writes exactly one table, at the edge at which the token's slot
+would have read it. The table gives that edge. A write replaces the whole
+word.
+
+================================  =============  ============================================
+Table                             Written at     Written by
+================================  =============  ============================================
+Key-bit selection (8 indices)     B+1            register at the top
+Group-select, 256 x 32            B+1            ``fakeram7_256x32`` at the top
+Match SRAM of partition *p*       B+4+p          ``wr_en`` of ``u_partP`` in the token's slot
+Action table of partition *p*     B+10+H         ``fakeram_256x64`` at the top
+================================  =============  ============================================
+
+The top broadcasts ``wr_mem``, ``wr_addr`` and ``wr_data`` to all four
+partitions and raises only the target partition's ``wr_en``, with the timing
+of ``kin_valid`` for the token's slot.
+
+6.3 Ordering
+------------
+
+The bubble edge is the ordering point. Every key accepted before *B* sees
+the old contents of every table, and every key accepted after *B* sees the
+new contents. The AHB response is not the ordering point, because the
+request crosses a synchronizer before the bubble is inserted, so keys
+accepted between the OKAY of ``COMMIT`` and *B* still see the old contents.
+``STATUS.BUSY`` clears only when the commit is complete, after the last
+write, so every key accepted after a read that returns ``BUSY`` = 0 sees the
+new contents. Commits are carried out one at a time, in the order of their
+OKAY responses.
+
+6.4 Occupancy and wait bounds
+-----------------------------
+
+One commit occupies the handshake for about 16 ``hclk`` cycles with eight
+stages (estimate, with the synchronizers at their slowest). The request
+reaches the write register within 4 ``clk`` edges, the bubble follows 2
+edges later, the token reaches the action table 18 edges after that, and the
+acknowledge falls 1 or 2 edges later, about 26 ``clk`` cycles (22 ns) in all.
+The falling acknowledge then takes up to 3 ``hclk`` cycles through its
+synchronizer, and the commit stays outstanding for 2 more.
+
+Every wait state is bounded while ``clk`` runs. A ``COMMIT`` gets at most 20
+wait states. A staging or ``TARGET`` write waits only for the copy, which
+takes about 5 ``hclk`` cycles (estimate), and gets at most 8 wait states.
+A core reset ends both waits early, because the pending request is dropped
+and a waiting ``COMMIT`` gets ERROR (section 7.2).
+
+7 Reset
+=======
+
+7.1 Scheme
+----------
+
+Each reset pin is asynchronous and active low. It reaches its domain through
+a ``pcl_sync2`` synchronizer, so both of its edges are synchronized, and
+every other flop takes a synchronous reset from that synchronized reset. The
+partition registers its ``rst_n`` input once and uses that register, so it
+enters and leaves reset one edge after the top. The ``hclk`` side has its
+own ``pcl_sync2`` of the ``rst_n`` pin, whose output is the flag
+``CORE_RESET``. The acknowledge synchronizer has no reset, and for the first
+two cycles after ``hresetn`` the ``hclk`` side counts the handshake as busy
+while that synchronizer fills.
+
+Only control state is reset: valid bits, credits, FIFO pointers, the commit
+handshake, the AHB state and ``LOST``. Data registers, the staging register,
+``TARGET``, the key-bit selection and the SRAM contents are never reset.
+Because every enable, write enable and address select of an SRAM comes from
+a flop with a synchronous reset, these are timed as data and a reset can
+never change one in the window in which the SRAM samples it.
+
+Each reset pin must be held low for at least three ``hclk`` cycles (6 ns),
+so that both synchronizers see it.
+
+Edges below are counted in the clock of the domain concerned. The first
+synchronizer flop takes the new level of the pin at the first rising edge
+after the pin changes, or at the second when the pin changes within its
+setup and hold window. That edge is called *S*.
+
+7.2 Core reset alone
+--------------------
+
+This table gives the outcome of ``rst_n`` at each ``clk`` edge.
+
+======  ===================================================  ===================================================
+Edge    After the pin falls                                  After the pin rises
+======  ===================================================  ===================================================
+S+1     synchronized reset asserted                          synchronized reset released
+S+2     the top's control state is reset, ``key_ready``      the top leaves reset, ``key_ready`` is high after
+        and ``res_valid`` are low after this edge            this edge with 22 credits free and the FIFO empty
+S+3     the partitions' control state is reset               the first key can be accepted, the partitions
+                                                             leave reset
+======  ===================================================  ===================================================
+
+A key or result transfer at edge S+2 after the pin falls is the last one.
+Every key accepted up to that edge either has its result taken by then or is
+lost, and the results left in the FIFO are lost. The tables and the key-bit
+selection are kept. A commit whose token is in flight may or may not write
+its table, and its loss is reported through ``LOST``. ``res_valid`` stays low
+after the reset until the first new result.
+
+This table gives the outcome at each ``hclk`` edge, counted from the same
+pin edge through the ``CORE_RESET`` synchronizer.
+
+======  ===================================================  ===================================================
+Edge    After the pin falls                                  After the pin rises
+======  ===================================================  ===================================================
+S+1     ``CORE_RESET`` set                                   ``CORE_RESET`` clear
+S+2     ``CORE_RESET`` acts: a ``COMMIT`` gets ERROR, a      the first ``COMMIT`` is taken as usual
+        pending request is dropped, ``LOST`` is set if a
+        commit is outstanding
+======  ===================================================  ===================================================
+
+A commit is outstanding from its OKAY until two ``hclk`` cycles after the
+synchronized acknowledge is seen low, and also while the synchronized
+acknowledge is high. The reset removes a token, and drops the acknowledge,
+no earlier than two ``clk`` cycles after the pin falls, so ``CORE_RESET``
+never reaches the ``hclk`` logic later than the low acknowledge does. The two
+cycles for which the commit stays outstanding cover the rest, and a commit
+lost to the reset always sets ``LOST``. Reads, staging writes and ``TARGET``
+writes go on during the core reset. A staging write that waits for a copy
+proceeds once the request is dropped.
+
+7.3 AHB reset alone
+-------------------
+
+This table gives the outcome of ``hresetn`` at each ``hclk`` edge.
+
+======  ===================================================  ===================================================
+Edge    After the pin falls                                  After the pin rises
+======  ===================================================  ===================================================
+S+1     synchronized reset asserted                          synchronized reset released
+S+2     the ``hclk`` control state is reset. ``hreadyout``   the first address phase is accepted. The handshake
+        is 1, ``hresp`` is OKAY, the request is low and      counts as busy at this edge and the next, so a
+        ``LOST`` is 0. Address phases from this edge on      ``COMMIT`` there gets wait states. Other accesses
+        are ignored.                                         have none.
+======  ===================================================  ===================================================
+
+Lookups go on during the AHB reset. A commit whose request was raised before
+S+2 is carried out. The request is high for at least one ``hclk`` cycle,
+which is more than two ``clk`` cycles, so the ``clk`` side sees it, and the
+staging register, which is not reset, still holds the word when it is
+copied. After the reset the ``hclk`` side never raises a request while the
+synchronized acknowledge is high, so an old acknowledge cannot complete a
+new request, and ``STATUS.BUSY`` reads 1 until the old commit is complete.
+A transfer whose data phase is in progress at S+2 may or may not take
+effect.
+
+7.4 Both resets
+---------------
+
+Both resets together are a power-up. The outcome of a commit in flight when
+the two resets overlap is undefined, and ``LOST`` is not set for it.
+
+8 Requests that meet on one resource
+====================================
+
+Wherever two requests can meet on one resource, this table gives the
+outcome. The outcomes seen at the AHB port are also listed, as software sees
+them, in the Sanicle-PCL Interface document.
+
+====================================  ===========================================  ==========================================================
+Resource                              Requests                                     Outcome
+====================================  ===========================================  ==========================================================
+SRAM port or key-bit selection        a table write and a key's read               never in one slot, because the write takes the bubble
+                                                                                   slot, and ordered at *B* (section 6.3)
+Match SRAM in the bubble slot         a write, which also reads                    the read data is not used, because the slot holds no key
+Input stage slot                      a bubble and a key with a credit free        the bubble wins and ``key_ready`` is low for one cycle
+Input stage slot                      a bubble while no credit is free             the token is loaded and takes no credit
+Credit counter                        a key accepted and a credit returned         both are counted
+Result FIFO                           a push and a pop                             both take place, an empty FIFO passes the result on
+Staging register                      a software write and the ``clk`` copy        the write gets wait states until the copy is made
+Handshake                             a ``COMMIT`` and a commit not complete       the ``COMMIT`` gets wait states until it is complete
+Handshake                             a ``COMMIT`` and ``CORE_RESET`` rising       ERROR if the flag is set at its address phase or rises
+                                                                                   while it waits, otherwise OKAY, and ``LOST`` is set when
+                                                                                   the flag rises
+``STATUS.LOST``                       set by ``CORE_RESET`` and cleared by         the set wins and ``LOST`` reads 1
+                                      software in one cycle
+Table word                            two commits to one word                      carried out in the order of their OKAY, the later stays
+Key link                              a key transfer at S+2 of a core reset        accepted and lost
+Result link                           a result transfer at S+2 of a core reset     completes with a valid result
+Handshake                             ``rst_n`` and ``hresetn`` overlapping a      the commit's outcome is undefined and ``LOST`` is not set
+                                      commit
+====================================  ===========================================  ==========================================================
+
+9 Undefined state
+=================
+
+The following are undefined, and nothing may depend on them:
+
+- the SRAM contents and the key-bit selection after power-up, until
+  written, and so the rules, count and action of any key that reads an
+  unwritten word (one result for each key, in order, is still returned),
+- the staging words and ``TARGET`` after power-up, until written,
+- an SRAM's ``rd_out`` after an edge at which it was not read, which every
+  consumer masks,
+- ``res_data`` while ``res_valid`` is low, ``hrdata`` outside the last cycle
+  of a read, and a partition's ``kout_key`` and hit outputs while their
+  valid bit is low,
+- the word of a commit that set ``LOST``, which may or may not be written,
+- every table and the key-bit selection after scan shift.
+
+10 Clocking
+===========
+
+10.1 Targets
+------------
+
+The timing targets are those in this table.
+
+===================================  ==================================================
+Item                                 Target
+===================================  ==================================================
+``clk``                              840 ps (1.19 GHz)
+``hclk``                             2.000 ns (500 MHz), asynchronous to ``clk``
+Mode ``shift``                       10 ns on both clocks, ``scan_en`` held high
+Corners                              SS (0.63 V, 100 C) with 5% OCV, hold also at FF
+Clock uncertainty                    25 ps setup, 8 ps hold
+Key and result links                 input delay 340 ps, output delay 420 ps
+AHB-Lite                             900 ps in and out
+Hold buffers                         under 10% of the cell area
+SLVT cells                           at most 32%, in each partition and at the top
+===================================  ==================================================
+
+10.2 H-tree
+-----------
+
+The ``clk`` pin is at the middle of the west edge, where the channel between
+the two rows of partitions meets it. An H-tree carries the clock on M6 in the
+top's channel and column and on M7 alone over the partitions, to five taps.
+One tap is each partition's ``clk`` pin, and the fifth is the root of the
+top's own tree in the column. Each partition's ``clk`` pin is an M6 pin
+inside its outline, at mid-height over the logic channel nearer the column,
+and is reached from M7. The mirrored instances keep these four pins
+symmetric about the centre of the block, so the arms of the H-tree are equal.
+The taps must arrive within 20 ps of each other. The partitions' own trees
+start at their pins.
+
+10.3 Insertion
+--------------
+
+Insertion is read from derated late arrivals at SS. Its budget is shared out
+as this table gives.
+
+==============================================  ===========
+Segment                                         Budget (ps)
+==============================================  ===========
+``clk`` pin to the taps (H-tree)                240
+Partition tap to its flops and SRAMs, at most   290
+Top tap to its flops and SRAMs                  260 to 290
+Derate, 5% of 240 + 290                         27
+Reserve                                         38
+Limit, ``clk`` pin to every flop and SRAM        595
+==============================================  ===========
+
+10.4 Skew
+---------
+
+Skew is measured over every flop and SRAM clock pin of the assembled block
+at SS with derates. It is shared out as this table gives.
+
+=================================================  ===========
+Share                                              Budget (ps)
+=================================================  ===========
+Between taps                                       20
+Top's tree against the partitions' trees (mean)    10
+Leaf spread in each tree                           25
+OCV                                                40
+Total, against the limit of 100                    95
+=================================================  ===========
+
+The top's tree is tuned to the mean of the partitions' trees within 10 ps.
+The window of 260 to 290 ps in the insertion budget bounds only its
+insertion.
+
+10.5 Hold
+---------
+
+SRAM clocks are not fed early. Hold into the SRAMs (50 ps) is met by one
+delay cell on each shared address, enable and write-data net ahead of its
+fanout. The key hops between neighbouring partitions launch and capture on
+different branches of the H-tree. Their hold margin at FF is repaired inside
+the receiving partition against its input budget, which is the same for all
+four instances because each hop is sized for the shortest.
+
+10.6 Clock gates and scan
+-------------------------
+
+The data registers of each pipeline stage are clocked through a
+``pcl_clock_gate``, enabled by the incoming valid bit or write token, with its
+test enable on ``scan_en``. Valid bits, credits, FIFO pointers, handshake
+state and synchronizers stay on the free-running clock, so a gated stage
+never keeps a stale valid bit. Full scan uses muxed scan flops, stitched
+after placement, in separate chains for ``clk`` and ``hclk``. Each partition
+has two ``clk`` chains, and the top has two ``clk`` chains and one ``hclk``
+chain. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held
+high by case analysis.
+
+10.7 Clock domain crossings
+---------------------------
+
+Only the signals in this table cross between ``clk``, ``hclk`` and the reset
+pins. ``pcl_sync2`` has no reset of its own, and ``INFO`` is a constant.
+
+==============================  ==============  ==============  ======================================================
+Signal                          From            To              Crossing
+==============================  ==============  ==============  ======================================================
+Commit request                  ``hclk``        ``clk``         ``pcl_sync2``
+Commit acknowledge              ``clk``         ``hclk``        ``pcl_sync2``
+``rst_n`` pin                   pin             ``clk``         ``pcl_sync2``
+``rst_n`` pin (``CORE_RESET``)  pin             ``hclk``        ``pcl_sync2``
+``hresetn`` pin                 pin             ``hclk``        ``pcl_sync2``
+Staging words and ``TARGET``    ``hclk``        ``clk``         held while the request is high, maximum delay of
+                                                                840 ps on the data path alone
+==============================  ==============  ==============  ======================================================
+
+The copy is made at least two ``clk`` cycles after the request changes, so a
+maximum delay of one ``clk`` period leaves a period of margin.
+
+11 Floorplan
+============
+
+11.1 Partition
+--------------
+
+Each partition is square and placed at 46% utilization. Its side follows
+from the areas in this table.
+
+=====================================================  ==========
+Item                                                   Area (um2)
+=====================================================  ==========
+18 SRAMs of 33.25 x 46.8 um                            28,010
+About 22,000 cells at about 0.16 um2 (estimate)        3,520
+Total                                                  31,530
+Outline at 46%                                         68,540
+=====================================================  ==========
+
+This gives a side of 262 um. The top's floorplan uses 265 um, which holds
+about 26,800 cells at 46% (estimate). The floorplan script sets the final
+side from the synthesized cell area.
+
+The SRAMs have all their pins on one edge on M4 and block M1 to M4 only.
+They stand in four columns of five and four, at most 234 um high, as two
+facing pairs. The two columns of a pair face each other with their pin edges
+(one of them mirrored), and the logic channel between them ANDs the nine
+reads of the pair. The four columns take 133 um, so the two channels share
+about 130 um (estimate). The channel nearer the top's column holds the final
+AND, the match register and the encoder chain. Signals from the east edge
+cross the outer column on M5 and M6.
+
+The partition's pins are on the two edges that face the centre of the block
+in every instance. ``kin_*`` is on the east edge and ``kout_*`` on the north
+edge, both within about 15 um of the north-east corner, so that every key hop
+runs through the crossing of the channel and the column. The other signal
+pins are on the east edge. The ``clk`` pin and the supply pins are on M6.
+
+11.2 Top
+--------
+
+The top places the four partitions in a 2 x 2 array around a central column
+of top logic about 40 um wide, with a 12 um channel between the north and
+south rows. The key passes the partitions in the order of this table, and
+each instance is mirrored so that its pin edges face the centre.
+
+===========  ============  ===========  ==========================================
+Instance     Position      Orientation  Key hop into it (estimate)
+===========  ============  ===========  ==========================================
+``u_part0``  south-west    R0           from the input stage in the column
+``u_part1``  north-west    MX           across the channel, about 26 um
+``u_part2``  north-east    R180         across the column, about 54 um
+``u_part3``  south-east    MY           across the channel, about 26 um
+===========  ============  ===========  ==========================================
+
+The column holds the key input stage and the group-select table at
+mid-height beside the channel, the merge and the four action tables, the AHB
+interface and staging register at the south end, and the result FIFO at the
+north end. The top's pins are on the edges that this table gives.
+
+===============================================  ==================================
+Pins                                             Edge
+===============================================  ==================================
+``key_*``, ``clk``, ``rst_n``                    west, at the channel
+``res_*``                                        north, at the column
+``hclk``, ``hresetn``, other ``h*``, ``scan_*``  south, at the column
+===============================================  ==================================
+
+Plain channels hold only repeaters and clock buffers and are at most 12 um
+wide. The die is 2 x 265 + 40 = 570 um wide and 2 x 265 + 12 = 542 um high
+(estimate).
+
+11.3 Layers
+-----------
+
+The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+12 Power grid and IR drop
+=========================
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top has straps on M7, M8 and M9 and feeds each partition's M6
+pins through M7, leaving tracks for the four clock legs. Power enters at
+feed points on M9 on a 100 um pitch for each rail, which stand for the chip's
+bump array above the block and are stated in the integration notes. At a
+140 um pitch the top's drop would reach about 2% (estimate), its whole share.
+
+The static drops of the two levels add, so the limit of 3% per rail is
+shared out as this table gives. The IR analysis uses 4 mW for each
+64 x 256 SRAM, 3 mW for each 256 x 64 and 2 mW for each 256 x 32.
+
+=========  =======  ====================  ==================================================================
+Level      Share    Sources               Load
+=========  =======  ====================  ==================================================================
+Partition  1%       its M6 supply pins    18 x 4 = 72 mW of SRAM, and its logic and clock power
+Top        2%       M9 feed points        its own SRAMs (4 x 3 + 2 = 14 mW) and logic, and at each
+                                          partition's M6 supply pins 72 mW of SRAM and that partition's
+                                          measured logic and clock power
+=========  =======  ====================  ==================================================================
+
+The partitions' SRAMs draw 288 mW in all, about twenty times the top's own,
+so the top's analysis must carry them. Logic and clock power come from the
+activity of the workload run and are estimates until it is measured.
+
+13 Sizes and margins
+====================
+
+The main sizes and margins follow from the sections above, as this table
+collects them.
+
+==================================  ==============================  ===================  ======================
+Quantity                            Derivation                      Value                Limit or margin
+==================================  ==============================  ===================  ======================
+Key rate                            800 Gb/s over 84-byte frames    1.19 keys per ns     one key per cycle
+Latency                             11 + ``HIT_STAGES``             19 cycles            22, 3 in reserve
+Credits and FIFO entries            19 + 1 + 1 + 1                  22                   full rate
+FIFO flops                          22 x 164                        3,608
+Top cells (estimate)                12,000 + FIFO                   about 15,600         24,000
+Partition cells (estimate)                                          about 22,000         44,000
+Partition side                      section 11.1                    262 um (265 used)    46% utilization
+Die                                 2 x 265 + 40, 2 x 265 + 12      570 x 542 um
+AND of the reads (estimate)         SRAM read 218 ps, two channels  about 680 ps         840 ps period
+Insertion                           240 + 290 + 27                  557 ps               595, 38 in reserve
+Skew                                20 + 10 + 25 + 40               95 ps                100, 5 in reserve
+SRAM power per partition            18 x 4 mW                       72 mW
+SRAM power at the top               4 x 3 + 2 mW                    14 mW
+IR drop                             1% + 2%                         3%                   3% per rail
+Commit occupancy (estimate)         section 6.4                     about 16 ``hclk``    20 wait states
+==================================  ==============================  ===================  ======================
+
+14 Risks and fallbacks
+======================
+
+The plan answers each known risk as this table shows. A fallback that adds a
+register adds one cycle of latency, one credit and one FIFO entry.
+
+==================================================  ==================================================  ==========================================
+Risk                                                Plan                                                Fallback
+==================================================  ==================================================  ==========================================
+Eighteen 256-bit reads meet in one AND within the   two channels, each ANDing nine reads next to the    register the two half-ANDs
+read cycle, in partitions limited to M6             pins (section 13)
+A 256-bit find-first-and-clear in one cycle         log-depth prefix OR, parallel encoder, stage        retime the encoder output, never the clear
+                                                    registers beside each other
+Key hops launch and capture on different branches   symmetric H-tree, taps within 20 ps, hold repaired  move the hop pins apart to add wire
+                                                    in the receiving partition
+Latency at most 22 cycles                           19 cycles, measured by the testbench                early action lookup from partition 0's
+                                                                                                        first hit
+Hold into the SRAMs and the hold-buffer cap         one delay cell on each shared net                   none needed
+==================================================  ==================================================  ==========================================
+
+15 Verification
+===============
+
+The specification and a reference model in SystemVerilog come before the
+RTL, and the self-checking top-level testbench checks the RTL and the
+netlists against that model. The kit's SRAM models do not serve, because one
+is an empty stub and the others OR each write into the old word. Each
+wrapper's macro therefore has a project model in which a write replaces the
+word and an unread output is unknown. The workload run keeps one key per
+cycle for several thousand cycles, with table writes outside its measured
+window, and reports the sustained rate and the latency. The testbench also
+runs on a partition built with ``HIT_STAGES`` = 6, where the count can be
+below eight while more rules matched. Figures that rest on these SRAM models
+or on the kit's abstract views are estimates.
+
+16 RTL freeze
+=============
+
+The RTL is not frozen yet. At freeze the outline joins the locked limits,
+and coverage joins the checks of every landing.
