@@ -1,7 +1,6 @@
-// ============================================================================
-// icg_model.v
-// Simulation model of the ASAP7 integrated clock gate
-// ============================================================================
+// ------------------------------------------------------------------------
+// icg_model.v  Simulation model of the ASAP7 integrated clock gate
+// ------------------------------------------------------------------------
 
 // The module takes the library cell's name, and the latch is intended.
 /* verilator lint_off DECLFILENAME */
