@@ -1,0 +1,215 @@
+# ------------------------------------------------------------------------
+# flow.mk  Synthesis, equivalence and layout targets
+# ------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------
+# Tools and kit
+# ------------------------------------------------------------------------
+
+GATESYN    ?= gatesyn
+EQCHECK    ?= eqcheck
+LAYPNR     ?= /usr/local/bin/laypnr
+OPENROAD   ?= openroad
+FLOW_HOME  ?= /opt/orfs/flow
+KIT_DIR     = $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(KIT_DIR)/lib/NLDM
+KIT_LEFS    = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cell libraries of one corner (SS, TT or FF) in all three thresholds. The
+# first threshold named sets the units of synthesis.
+FLOW_VTS = LVT RVT SLVT
+kit_libs = $(foreach vt,$(FLOW_VTS),\
+             $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+             $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_CELL_LIBS = $(call kit_libs,SS)
+
+# Instantiated clock gates stay in the netlist whatever this list says.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+SIGNOFF_SDC_DIR = /opt/signoff
+
+# ------------------------------------------------------------------------
+# Common recipes
+# ------------------------------------------------------------------------
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(strip $(1)),'$(item)'))
+
+# $(call synthesize,top,build folder,sdc,macro libraries,black boxes,sources,resets,kept modules)
+define synthesize
+	@mkdir -p $(2)
+	rm -rf $(2)/stages
+	set -o pipefail; $(GATESYN) tools/synth.tcl -top $(1) -out $(2)/synth.v -stages $(2)/stages \
+	  -sdc $(3) -sdc_dir $(SIGNOFF_SDC_DIR) -include rtl -threads $(THREADS) \
+	  $(foreach lib,$(SLOW_CELL_LIBS) $(4),-lib $(lib)) \
+	  $(foreach box,$(5),-blackbox $(box)) \
+	  $(foreach reset,$(7),-reset $(reset)) \
+	  $(foreach module,$(8),-keep $(module)) \
+	  $(foreach cell,$(SYNTH_DONT_USE),-dont_use '$(cell)') \
+	  $(6) 2>&1 | tee $(2)/synth.log
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(2)/synth.log
+endef
+
+# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder])
+# The netlist is synthesis's, with its stages as hints, unless another one is
+# given. eqcheck refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with its inputs one level below.
+define equivalence
+	rm -rf $(2)/$(or $(8),eqcheck)
+	mkdir -p $(2)/$(or $(8),eqcheck)/in
+	$(GATESYN) ref --top $(1) -I rtl \
+	  $(foreach lib,$(SLOW_CELL_LIBS) $(3),--lib $(lib)) \
+	  $(foreach box,$(4),--blackbox $(box)) \
+	  -o $(2)/$(or $(8),eqcheck)/in/ref.v --findings $(2)/$(or $(8),eqcheck)/in/ref.findings $(5)
+	cp $(or $(7),$(2)/synth.v) $(2)/$(or $(8),eqcheck)/in/netlist.v
+	$(if $(7),,cp -r $(2)/stages $(2)/eqcheck/in/stages)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(call yaml_list,$(SLOW_CELL_LIBS) $(3))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call yaml_list,$(6))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  $(if $(7),,echo "hints: ['in/stages']";) \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; } > $(2)/$(or $(8),eqcheck)/job.yaml
+	cd "$$(realpath $(2)/$(or $(8),eqcheck))" && $(EQCHECK) --config job.yaml \
+	  > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log | cut -c1-160; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+endef
+
+# $(call report_timing,build folder,sdc,macro libraries)
+# Setup is read at the slow corner and hold at the fast one, each in a
+# session of its own.
+define report_timing
+	ODB=$(1)/placed.odb SDC=$(2) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=slow \
+	  LIBS="$(SLOW_CELL_LIBS) $(3)" REPORT=$(1)/placed_slow.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_timing.tcl > $(1)/placed_slow.log 2>&1
+	ODB=$(1)/placed.odb SDC=$(2) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=fast \
+	  LIBS="$(call kit_libs,FF) $(3)" REPORT=$(1)/placed_fast.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_timing.tcl > $(1)/placed_fast.log 2>&1
+	@cat $(1)/placed_slow.rpt $(1)/placed_fast.rpt
+endef
+
+# $(call ci_checks,database,sdc,macro libraries)
+# The constraints are read as sign-off reads them, once for each mode, with
+# scan_en held in both.
+define ci_checks
+	ODB=$(1) SDC=$(2) LIBS="$(SLOW_CELL_LIBS) $(3)" SIGNOFF_MODE=func SCAN_EN=0 \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/ci_checks.tcl 2>&1 | grep -E '^(PASS|FAIL|ci checks)'; \
+	  test $${PIPESTATUS[0]} -eq 0
+	ODB=$(1) SDC=$(2) LIBS="$(SLOW_CELL_LIBS) $(3)" SIGNOFF_MODE=shift \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/ci_checks.tcl 2>&1 | grep -E '^(PASS|FAIL|ci checks)'; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# ------------------------------------------------------------------------
+# pcl_part
+# ------------------------------------------------------------------------
+
+PART_BUILD   = $(BUILD)/pcl_part
+PART_RTL    ?= rtl/pcl_part.v rtl/pcl_match_and.v rtl/pcl_ffc_stage.v rtl/pcl_sram_match.v \
+               rtl/pcl_clock_gate.v
+PART_SDC    ?= constraints/pcl_part.sdc
+PART_MACROS  = $(KIT_LIB_DIR)/fakeram7_64x256.lib
+PART_KEEP    = pcl_match_and
+PART_CONFIG  = $(abspath flow/pcl_part/config.mk)
+PART_WORK    = $(abspath $(PART_BUILD))/orfs
+PART_RESULTS = $(PART_WORK)/results/asap7/pcl_part/base
+
+# The flow takes the netlist as it stands: make gets its two synthesis
+# results as old files, so it never runs its own synthesis.
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=base \
+            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+            SDC_FILE=$(abspath $(PART_SDC)) PART_BUILD=$(abspath $(PART_BUILD)) \
+            -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+
+# Scripts read by each stage, with the stage that must run again when one
+# of them changes
+PART_STAGES = 2_1_floorplan:flow/pcl_part/config.mk,flow/pcl_part/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
+              2_2_floorplan_macro:flow/pcl_part/geometry.tcl \
+              2_4_floorplan_pdn:flow/pcl_part/pins.tcl \
+              3_6_place_repair_timing:flow/common/dont_use.tcl
+
+.PHONY: synth-part eqcheck-part floorplan-part gpl-part place-part image-part \
+        check-floorplan-part ci-part part-stale
+
+synth-part: $(PART_BUILD)/synth.v
+
+$(PART_BUILD)/synth.v: $(PART_RTL) $(wildcard rtl/*.vh) $(PART_SDC) tools/synth.tcl
+	$(call synthesize,pcl_part,$(PART_BUILD),$(PART_SDC),$(PART_MACROS),,$(PART_RTL),rst_n,$(PART_KEEP))
+
+eqcheck-part: $(PART_BUILD)/synth.v
+	$(call equivalence,pcl_part,$(PART_BUILD),$(PART_MACROS),,$(PART_RTL),clk)
+
+# A new netlist or SDC drops the flow's first database, so every stage
+# after it runs again.
+$(PART_RESULTS)/1_2_yosys.v: $(PART_BUILD)/synth.v
+	@mkdir -p $(PART_RESULTS)
+	cp $< $@
+	rm -f $(PART_RESULTS)/1_synth.odb
+
+$(PART_RESULTS)/1_2_yosys.sdc: $(PART_SDC)
+	@mkdir -p $(PART_RESULTS)
+	cp $< $@
+	rm -f $(PART_RESULTS)/1_synth.odb
+
+part-stale: $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_2_yosys.sdc
+	@for entry in $(PART_STAGES); do \
+	  stage=$${entry%%:*}; \
+	  for script in $$(echo $${entry#*:} | tr , ' '); do \
+	    if [ -f $(PART_RESULTS)/$$stage.odb ] && [ $$script -nt $(PART_RESULTS)/$$stage.odb ]; then \
+	      echo "$$script changed: $$stage runs again"; rm -f $(PART_RESULTS)/$$stage.odb; \
+	    fi; \
+	  done; \
+	done
+
+floorplan-part: part-stale
+	$(PART_FLOW) floorplan
+
+gpl-part: part-stale
+	$(PART_FLOW) $(PART_RESULTS)/3_3_place_gp.odb
+
+# Placement ends with timing repair on the legal placement. openroad cannot
+# read laypnr's database, so the placed layout also goes out as DEF.
+place-part: part-stale
+	$(PART_FLOW) place
+	$(PART_FLOW) place_repair_timing
+	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_BUILD)/placed.odb
+	ODB=$(PART_BUILD)/placed.odb DEF=$(PART_BUILD)/placed.def \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl
+	$(call report_timing,$(PART_BUILD),$(PART_SDC),$(PART_MACROS))
+
+check-floorplan-part: $(PART_BUILD)/placed.def
+	CONFIG=flow/pcl_part/config.mk DEF=$< LEFS="$(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef" \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# CI runs the flow through global placement only, and proves that netlist
+# equal to the RTL as well.
+ci-part: eqcheck-part gpl-part
+	$(call ci_checks,$(PART_RESULTS)/3_3_place_gp.odb,$(PART_SDC),$(PART_MACROS))
+	ODB=$(PART_RESULTS)/3_3_place_gp.odb VERILOG=$(PART_BUILD)/global_place.v \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_netlist.tcl > /dev/null
+	$(call equivalence,pcl_part,$(PART_BUILD),$(PART_MACROS),,$(PART_RTL),clk,$(PART_BUILD)/global_place.v,eqcheck_place)
+
+# Cells are drawn only when they span a few pixels, so the picture is made
+# large and then scaled down.
+image-part: $(PART_BUILD)/placed.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 LEFS="$(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef" \
+	  DEF=$(PART_BUILD)/placed.def \
+	  IMAGE=$(PART_BUILD)/placed.png \
+	  $(OPENROAD) -exit -no_init flow/common/save_image.tcl
+	convert $(PART_BUILD)/placed.png -resize 800x800 -colors 64 doc/images/pcl_part_placed.png
