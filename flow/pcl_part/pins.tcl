@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------
+# pins.tcl  Partition pins by interface
+# ------------------------------------------------------------------------
+
+source $::env(PART_SCRIPTS)/geometry.tcl
+
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set geometry [part_geometry]
+set die_w    [dict get $geometry die_w]
+set die_h    [dict get $geometry die_h]
+set corner   $::env(FP_KEY_CORNER)
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ne "POWER" \
+        && [$bterm getSigType] ne "GROUND"} {
+      lappend names [$bterm getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "pins: no port matches $pattern"
+  }
+  return $names
+}
+
+# Clock pin over the east channel
+# The top reaches it from M7, so it is an M6 pin inside the outline at
+# mid-height over the channel nearer the top's column, between two supply
+# straps.
+lassign [dict get $geometry east_channel] channel_x0 channel_x1
+set clock_x [expr {($channel_x0 + $channel_x1) / 2.0}]
+set clock_y [expr {$die_h / 2.0}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m6 && [$box xMin] <= $clock_x * $dbu && [$box xMax] >= $clock_x * $dbu} {
+        lappend straps [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 $straps]
+set best ""
+foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
+  set free_y0 [lindex $lower 1]
+  set free_y1 [lindex $upper 0]
+  if {$free_y1 - $free_y0 < 1.0} {
+    continue
+  }
+  set middle [expr {($free_y0 + $free_y1) / 2.0}]
+  if {$best eq "" || abs($middle - $clock_y) < abs($best - $clock_y)} {
+    set best $middle
+  }
+}
+if {$best eq ""} {
+  error "pins: no room between the M6 straps for the clock pin"
+}
+place_pin -pin_name clk -layer M6 -location [list $clock_x $best] -pin_size {0.48 0.16}
+
+# Key in and key out at the north-east corner
+# Each key hop between neighbouring partitions runs through this corner, so
+# both key buses stay within FP_KEY_CORNER of it.
+set_io_pin_constraint -pin_names [port_names kin_*] \
+  -region "right:[expr {$die_h - $corner + 0.5}]-[expr {$die_h - 0.5}]"
+set_io_pin_constraint -pin_names [port_names kout_*] \
+  -region "top:[expr {$die_w - $corner + 0.5}]-[expr {$die_w - 0.5}]"
+
+# Other interfaces on the east edge
+set east_top [expr {$die_h - $corner - 0.5}]
+set_io_pin_constraint -pin_names [port_names gen*] -region "right:[expr {$east_top - 8}]-$east_top"
+set others [concat [port_names wr_*] [port_names hit_*] [port_names rst_n] [port_names scan_*]]
+set_io_pin_constraint -pin_names $others -region "right:2-[expr {$east_top - 8.5}]"
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 2 -min_distance_in_tracks
+
+# Fixed pins
+# The flow's own pin placement runs after this step and moves every pin
+# that is not fixed.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
