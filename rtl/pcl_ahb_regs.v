@@ -77,7 +77,6 @@ module pcl_ahb_regs (
   wire       refuse;
   wire       commit_wait;
   wire       staging_wait;
-  wire       unused_bits;
 
   assign address_phase = hsel & hready & htrans[1] & hreadyout;
   assign index         = haddr[11:2];
@@ -96,7 +95,6 @@ module pcl_ahb_regs (
   assign commit_wait   = write_commit & !refuse & busy;
   assign staging_wait  = write_staging & hazard;
 
-  assign unused_bits   = ^{haddr[1:0], htrans[0]};
 
   // ------------------------------------------------------------------------
   // Data phase

@@ -575,15 +575,10 @@ module pcl_top (
   );
 
   // ------------------------------------------------------------------------
-  // Scan and unused
+  // Scan
   // ------------------------------------------------------------------------
 
   // The top's own chains are stitched after placement.
   assign scan_out[10:8] = 3'b000;
-
-  wire unused_signals;
-
-  // The partitions' hit_valid equals the line's valid, which the merge uses.
-  assign unused_signals = ^{hburst, hprot, scan_in[10:8], hop_valid[3], hop_key[324 +: 108], part_hit_valid, list_stop[4]};
 
 endmodule

@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------------
+# Makefile  Build, test and sign-off of Sanicle-PCL
+# ------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+BUILD   ?= build
+THREADS ?= 8
+
+.PHONY: all test lint
+all: test
+
+# ------------------------------------------------------------------------
+# RTL lint
+# ------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
+
+# ------------------------------------------------------------------------
+# Tool commands (simulation, synthesis, layout, equivalence)
+# ------------------------------------------------------------------------
+
+include tools/sim.mk
+include tools/flow.mk
+include tools/flow_top.mk
