@@ -7,11 +7,21 @@
     "rtl/pcl_ffc_stage.v",
     "rtl/pcl_part.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.84, "target_ns": 0.84}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pcl_tb",
     "instance": "dut.u_part0",
@@ -29,15 +39,46 @@
       "tb/pcl_tb_pkg.sv",
       "tb/pcl_tb.sv"
     ],
-    "inc": ["rtl"],
-    "plusargs": ["+test=workload"],
-    "seconds": 30
+    "inc": [
+      "rtl"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=commit_reset",
+      "+test=overwrite",
+      "+test=partitions",
+      "+test=busy",
+      "+test=traffic +seed=3 +hclk_ns=0.37",
+      "+test=commit_reset +seed=2 +hclk_ns=0.37"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pcl_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pcl_part/config.mk", "sdc": ["constraints/pcl_part.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Customized TCAM Architecture for Multi-Match Packet Classification"]}
+  "flow": {
+    "config": "flow/pcl_part/config.mk",
+    "sdc": [
+      "constraints/pcl_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Customized TCAM Architecture for Multi-Match Packet Classification"
+    ]
+  }
 }

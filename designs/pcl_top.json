@@ -16,14 +16,32 @@
     "rtl/pcl_result_fifo.v",
     "rtl/pcl_top.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.84, "target_ns": 0.84},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcl_tb",
@@ -32,15 +50,49 @@
       "tb/pcl_tb_pkg.sv",
       "tb/pcl_tb.sv"
     ],
-    "inc": ["rtl"],
-    "plusargs": ["+test=workload"],
-    "seconds": 30
+    "inc": [
+      "rtl"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=commit_reset",
+      "+test=overwrite",
+      "+test=partitions",
+      "+test=busy",
+      "+test=traffic +seed=3 +hclk_ns=0.37",
+      "+test=commit_reset +seed=2 +hclk_ns=0.37"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pcl_model.sv",
-  "macros": ["pcl_part", "fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "pcl_part",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pcl_top/config.mk", "sdc": ["constraints/pcl_top.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Customized TCAM Architecture for Multi-Match Packet Classification"]}
+  "flow": {
+    "config": "flow/pcl_top/config.mk",
+    "sdc": [
+      "constraints/pcl_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Customized TCAM Architecture for Multi-Match Packet Classification"
+    ]
+  }
 }
