@@ -1,0 +1,114 @@
+# ------------------------------------------------------------------------
+# flow_top.mk  Synthesis, equivalence and layout targets of pcl_top
+# ------------------------------------------------------------------------
+
+TOP_BUILD   = $(BUILD)/pcl_top
+TOP_SDC    ?= constraints/pcl_top.sdc
+TOP_RTL    ?= rtl/pcl_top.v rtl/pcl_input_stage.v rtl/pcl_merge_stage.v rtl/pcl_result_fifo.v \
+              rtl/pcl_ahb_regs.v rtl/pcl_commit_ctrl.v rtl/pcl_sync2.v rtl/pcl_sram_gsel.v \
+              rtl/pcl_sram_action.v rtl/pcl_clock_gate.v rtl/pcl_part.v
+TOP_CONFIG  = $(abspath flow/pcl_top/config.mk)
+TOP_WORK    = $(abspath $(TOP_BUILD))/orfs
+TOP_RESULTS = $(TOP_WORK)/results/asap7/pcl_top/base
+
+# The partitions enter as black boxes. Synthesis times their ports by the
+# abstract's view once it exists, and by its own guess before.
+PART_ABSTRACT  ?= $(BUILD)/pcl_part
+TOP_SRAM_LIBS   = $(KIT_LIB_DIR)/fakeram7_256x32.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+TOP_MACROS      = $(wildcard $(abspath $(PART_ABSTRACT))/pcl_part_slow.lib) $(TOP_SRAM_LIBS)
+TOP_FAST_MACROS = $(abspath $(PART_ABSTRACT))/pcl_part_fast.lib $(TOP_SRAM_LIBS)
+
+# The top runs beside the partition's flow, so it keeps to four threads.
+TOP_TARGETS = synth-top eqcheck-top floorplan-top place-top image-top $(TOP_BUILD)/synth.v
+$(TOP_TARGETS): THREADS = 4
+
+# ------------------------------------------------------------------------
+# Synthesis and equivalence
+# ------------------------------------------------------------------------
+
+.PHONY: synth-top eqcheck-top floorplan-top place-top image-top check-floorplan-top top-stale
+
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(wildcard rtl/*.vh) $(TOP_SDC) $(TOP_MACROS) tools/synth.tcl
+	$(call synthesize,pcl_top,$(TOP_BUILD),$(TOP_SDC),$(TOP_MACROS),pcl_part,$(TOP_RTL))
+
+eqcheck-top: $(TOP_BUILD)/synth.v
+	$(call equivalence,pcl_top,$(TOP_BUILD),$(TOP_MACROS),pcl_part,$(TOP_RTL),clk hclk)
+
+# ------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+           SDC_FILE=$(abspath $(TOP_SDC)) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
+           -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Scripts read by each stage, with the stage that must run again when one
+# of them changes
+TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
+             2_2_floorplan_macro:flow/pcl_top/pins.tcl \
+             3_3_place_gp:flow/pcl_top/post_global_place.tcl \
+             3_6_place_repair_timing:flow/common/dont_use.tcl
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
+	@mkdir -p $(TOP_RESULTS)
+	cp $< $@
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	@mkdir -p $(TOP_RESULTS)
+	cp $< $@
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+top-stale: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	@for entry in $(TOP_STAGES); do \
+	  stage=$${entry%%:*}; \
+	  for script in $$(echo $${entry#*:} | tr , ' '); do \
+	    if [ -f $(TOP_RESULTS)/$$stage.odb ] && [ $$script -nt $(TOP_RESULTS)/$$stage.odb ]; then \
+	      echo "$$script changed: $$stage runs again"; rm -f $(TOP_RESULTS)/$$stage.odb; \
+	    fi; \
+	  done; \
+	done
+
+floorplan-top: top-stale
+	$(TOP_FLOW) floorplan
+
+place-top: top-stale
+	$(TOP_FLOW) place
+	$(TOP_FLOW) place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
+	ODB=$(TOP_BUILD)/placed.odb DEF=$(TOP_BUILD)/placed.def \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl
+	ODB=$(TOP_BUILD)/placed.odb SDC=$(TOP_SDC) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=slow \
+	  LIBS="$(SLOW_CELL_LIBS) $(TOP_MACROS)" REPORT=$(TOP_BUILD)/placed_slow.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_timing.tcl > $(TOP_BUILD)/placed_slow.log 2>&1
+	ODB=$(TOP_BUILD)/placed.odb SDC=$(TOP_SDC) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=fast \
+	  LIBS="$(call kit_libs,FF) $(TOP_FAST_MACROS)" REPORT=$(TOP_BUILD)/placed_fast.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_timing.tcl > $(TOP_BUILD)/placed_fast.log 2>&1
+	@cat $(TOP_BUILD)/placed_slow.rpt $(TOP_BUILD)/placed_fast.rpt
+
+TOP_LEFS = $(KIT_LEFS) $(PART_ABSTRACT)/pcl_part.lef \
+           $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+image-top: $(TOP_BUILD)/placed.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1000 LEFS="$(TOP_LEFS)" DEF=$(TOP_BUILD)/placed.def \
+	  IMAGE=doc/images/pcl_top_placed.png $(OPENROAD) -exit -no_init flow/pcl_top/save_image.tcl \
+	  > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+	@ls -l doc/images/pcl_top_placed.png
+
+# ------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------
+
+# TOP_CHECK_DEF names another layout, such as a bad one made to see the
+# check fail.
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+
+check-floorplan-top:
+	DEF=$(TOP_CHECK_DEF) LEFS="$(TOP_LEFS)" CONFIG=flow/pcl_top/config.mk \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan_top.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan_top)'; \
+	  exit $${PIPESTATUS[0]}
