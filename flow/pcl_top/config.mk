@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------------
+# config.mk  Layout settings of pcl_top
+# ------------------------------------------------------------------------
+
+export PROJECT_DIR   := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_SCRIPTS    = $(PROJECT_DIR)/flow/pcl_top
+export COMMON_SCRIPTS = $(PROJECT_DIR)/flow/common
+
+# ------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------
+
+export DESIGN_NAME     = pcl_top
+export DESIGN_NICKNAME = pcl_top
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/pcl_top/synth.v
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/pcl_top.sdc
+
+# Hardened partition, by its abstract
+PART_ABSTRACT ?= $(PROJECT_DIR)/build/pcl_part
+PART_LEF      := $(PART_ABSTRACT)/pcl_part.lef
+PART_SLOW_LIB  = $(PART_ABSTRACT)/pcl_part_slow.lib
+PART_FAST_LIB  = $(PART_ABSTRACT)/pcl_part_fast.lib
+
+# Group-select and action SRAMs; their views are typical only
+SRAM_NAMES = fakeram7_256x32 fakeram_256x64
+SRAM_LEFS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(PART_LEF) $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(PART_SLOW_LIB) $(SRAM_LIBS)
+
+# ------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_SLOW_LIB) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_FAST_LIB) $(SRAM_LIBS)
+
+# The platform sets its own list after this file is read. DFFHQx4 has no
+# scan twin, and scan flops and clock gates come only from the netlist.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+
+# ------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------
+
+# The four partitions stand in a 2 x 2 array. Across are two partition
+# sides and the 40 um column of top logic, and up two sides and the 12 um
+# channel: 2 x 265 + 40 = 570 um by 2 x 265 + 12 = 542 um for the planned
+# partition. Both are cut down to whole sites and rows so that the core
+# fills the die, which leaves the column and the channel a little narrower.
+COLUMN_WIDTH  = 40
+CHANNEL_WIDTH = 12
+SITE_WIDTH    = 0.054
+ROW_HEIGHT    = 0.27
+PART_SIDE    := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(PART_LEF) 2>/dev/null)
+$(if $(PART_SIDE),,$(error no partition abstract at $(PART_LEF)))
+DIE_WIDTH    := $(shell awk 'BEGIN { print int((2 * $(PART_SIDE) + $(COLUMN_WIDTH)) / $(SITE_WIDTH)) * $(SITE_WIDTH) }')
+DIE_HEIGHT   := $(shell awk 'BEGIN { print int((2 * $(PART_SIDE) + $(CHANNEL_WIDTH)) / $(ROW_HEIGHT)) * $(ROW_HEIGHT) }')
+
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+export PRE_FLOORPLAN_TCL    = $(COMMON_SCRIPTS)/dont_use.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_SCRIPTS)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/pins.tcl
+export MACRO_PLACE_HALO     = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+export PIN_HORIZONTAL_LAYERS = M4 M6
+export PIN_VERTICAL_LAYERS   = M5 M7
+
+# ------------------------------------------------------------------------
+# Taps and power grid
+# ------------------------------------------------------------------------
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL       = $(TOP_SCRIPTS)/taps.tcl
+export PDN_TCL           = $(TOP_SCRIPTS)/pdn.tcl
+
+# ------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/post_global_place.tcl
+export SKIP_REPORT_METRICS    = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_SCRIPTS)/dont_use.tcl
+
+# ------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------
+
+# M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
