@@ -23,3 +23,5 @@ lint:
 include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/checks.mk
+include tools/ci.mk

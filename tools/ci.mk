@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------
+# ci.mk  Checks that CI runs on every landing
+# ------------------------------------------------------------------------
+
+CI_OUT        = $(BUILD)/ci
+CI_PART_DEF   = $(PART_BUILD)/global_place.def
+SIGNOFF_CORES = 8
+
+.PHONY: test ci-function-part ci-function-top ci-flow-part ci-floorplan-part \
+        ci-early-part ci-early-top
+
+# Sign-off's function checks need only the sources; mutants repeat the bench
+# many times, so they run on eight cores.
+ci-function-part:
+	signoff run signoff/pcl_part.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/part-function
+
+ci-function-top:
+	signoff run signoff/pcl_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top-function
+
+# Synthesis, equivalence and the partition flow through global placement,
+# with its checks of endpoints, constraints, macros and supplies
+ci-flow-part: ci-part
+	ODB=$(PART_RESULTS)/3_3_place_gp.odb DEF=$(CI_PART_DEF) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > /dev/null
+
+# Floorplan and scan targets on the globally placed partition; the DEF comes
+# from ci-flow-part, and a missing one fails the check.
+ci-floorplan-part:
+	$(MAKE) --no-print-directory check-floorplan-part PART_CHECK_DEF=$(CI_PART_DEF)
+
+# Constraints and taps of each level before routing
+ci-early-part:
+	test -f $(CI_PART_DEF)
+	signoff run signoff/pcl_part.toml --early $(CI_PART_DEF) --out $(CI_OUT)/part-early
+
+ci-early-top: synth-top
+	signoff run signoff/pcl_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top-early
+
+test:
+	scripts/run_steps.sh lint xprop sim ci-function-part ci-function-top \
+	  ci-flow-part ci-floorplan-part ci-early-part ci-early-top
