@@ -1,0 +1,20 @@
+.. ------------------------------------------------------------------------
+.. runs.rst  Table of flow and sign-off runs
+.. ------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is at SS
+with 5% derates for setup and at FF for hold; overflow is global routing's,
+DRC the router's own count. The records beside this file give the cause and
+fix of each run that decided something.
+
+==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
+Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cell area   Record
+==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
+2026-12-20  pcl_part  420a0ef     synthesis     -69.6      n/a        n/a       n/a       n/a    1,721 um2   2026-12-20-part-synthesis.rst
+2026-12-20  pcl_part  d51ec4c     placement     +66.7      0          +2.4      n/a       n/a    n/a         2026-12-20-first-placement.rst
+2026-12-20  pcl_top   59281bb     placement     -144.6     -406.9     +9.3      n/a       n/a    3,321 um2   2026-12-20-first-placement.rst
+==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
