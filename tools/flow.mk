@@ -55,18 +55,23 @@ define synthesize
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(2)/synth.log
 endef
 
-# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder])
+# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs]])
 # The netlist is synthesis's, with its stages as hints, unless another one is
 # given. eqcheck refuses paths through links and inputs in its own folder,
-# so it runs in the real folder with its inputs one level below.
+# so it runs in the real folder with its inputs one level below. A netlist
+# with scan chains is compared in functional mode: the scan enable is held
+# low, and the scan outputs, which the RTL ties low, are taken off the
+# reference and turned into wires in a copy of the netlist.
 define equivalence
 	rm -rf $(2)/$(or $(8),eqcheck)
 	mkdir -p $(2)/$(or $(8),eqcheck)/in
 	$(GATESYN) ref --top $(1) -I rtl \
 	  $(foreach lib,$(SLOW_CELL_LIBS) $(3),--lib $(lib)) \
 	  $(foreach box,$(4),--blackbox $(box)) \
+	  $(foreach port,$(10),--remove-port $(port)) \
 	  -o $(2)/$(or $(8),eqcheck)/in/ref.v --findings $(2)/$(or $(8),eqcheck)/in/ref.findings $(5)
 	cp $(or $(7),$(2)/synth.v) $(2)/$(or $(8),eqcheck)/in/netlist.v
+	$(if $(10),scripts/drop_outputs.pl $(2)/$(or $(8),eqcheck)/in/netlist.v $(10))
 	$(if $(7),,cp -r $(2)/stages $(2)/eqcheck/in/stages)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -79,6 +84,7 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call yaml_list,$(6))]"; \
 	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  $(if $(9),echo "constants: {$(9): 0}";) \
 	  $(if $(7),,echo "hints: ['in/stages']";) \
 	  echo "report_json: report.json"; \
 	  echo "threads: $(THREADS)"; \
@@ -90,7 +96,7 @@ endef
 
 # $(call report_timing,build folder,sdc,macro libraries)
 # Setup is read at the slow corner and hold at the fast one, each in a
-# session of its own.
+# run of its own.
 define report_timing
 	ODB=$(1)/placed.odb SDC=$(2) PLATFORM_DIR=$(KIT_DIR) CORNER_NAME=slow \
 	  LIBS="$(SLOW_CELL_LIBS) $(3)" REPORT=$(1)/placed_slow.rpt \
@@ -140,7 +146,11 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_STAGES = 2_1_floorplan:flow/pcl_part/config.mk,flow/pcl_part/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
               2_2_floorplan_macro:flow/pcl_part/geometry.tcl \
               2_4_floorplan_pdn:flow/pcl_part/pins.tcl \
-              3_6_place_repair_timing:flow/common/dont_use.tcl
+              3_3_place_gp:flow/pcl_part/post_global_place.tcl,flow/common/scan_stitch.tcl \
+              3_6_place_repair_timing:flow/common/dont_use.tcl \
+              4_1_cts:flow/pcl_part/clock.mk,flow/pcl_part/wire_rc.tcl,flow/pcl_part/pre_cts.tcl,flow/pcl_part/post_cts.tcl,flow/common/clock_report.tcl \
+              5_1_grt:flow/pcl_part/route.mk,flow/pcl_part/pre_global_route.tcl,flow/pcl_part/post_global_route.tcl \
+              5_2_route:flow/pcl_part/post_detail_route.tcl
 
 .PHONY: synth-part eqcheck-part floorplan-part gpl-part place-part image-part \
         check-floorplan-part ci-part part-stale
@@ -181,17 +191,49 @@ floorplan-part: part-stale
 gpl-part: part-stale
 	$(PART_FLOW) $(PART_RESULTS)/3_3_place_gp.odb
 
-# Placement ends with timing repair on the legal placement. openroad cannot
-# read laypnr's database, so the placed layout also goes out as DEF.
-place-part: part-stale
+# Placement ends with timing repair on the legal placement, which the
+# clock tree then starts from: the repaired database replaces the flow's
+# placement result whenever it is newer.
+define part_placement
 	$(PART_FLOW) place
 	$(PART_FLOW) place_repair_timing
+	if [ $(PART_RESULTS)/3_6_place_repair_timing.odb -nt $(PART_RESULTS)/3_place.odb ]; then \
+	  cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_RESULTS)/3_place.odb; fi
+endef
+
+# openroad cannot read laypnr's database, so the placed layout also goes
+# out as DEF.
+place-part: part-stale
+	$(part_placement)
 	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_BUILD)/placed.odb
 	ODB=$(PART_BUILD)/placed.odb DEF=$(PART_BUILD)/placed.def \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl
 	$(call report_timing,$(PART_BUILD),$(PART_SDC),$(PART_MACROS))
 
-check-floorplan-part: $(PART_BUILD)/placed.def
+# ------------------------------------------------------------------------
+# pcl_part: clock tree, routing and finishing
+# ------------------------------------------------------------------------
+
+.PHONY: cts-part grt-part route-part
+
+cts-part: part-stale
+	$(part_placement)
+	$(PART_FLOW) cts
+
+# Global routing alone, to read its congestion before detailed routing
+grt-part: part-stale
+	$(part_placement)
+	$(PART_FLOW) grt
+
+route-part: part-stale
+	$(part_placement)
+	$(PART_FLOW) route
+
+# PART_CHECK_DEF names another layout, such as a bad one made to see the
+# check fail.
+PART_CHECK_DEF ?= $(PART_BUILD)/placed.def
+
+check-floorplan-part: $(PART_CHECK_DEF)
 	CONFIG=flow/pcl_part/config.mk DEF=$< LEFS="$(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef" \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -202,7 +244,7 @@ ci-part: eqcheck-part gpl-part
 	$(call ci_checks,$(PART_RESULTS)/3_3_place_gp.odb,$(PART_SDC),$(PART_MACROS))
 	ODB=$(PART_RESULTS)/3_3_place_gp.odb VERILOG=$(PART_BUILD)/global_place.v \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_netlist.tcl > /dev/null
-	$(call equivalence,pcl_part,$(PART_BUILD),$(PART_MACROS),,$(PART_RTL),clk,$(PART_BUILD)/global_place.v,eqcheck_place)
+	$(call equivalence,pcl_part,$(PART_BUILD),$(PART_MACROS),,$(PART_RTL),clk,$(PART_BUILD)/global_place.v,eqcheck_place,scan_en,scan_out)
 
 # Cells are drawn only when they span a few pixels, so the picture is made
 # large and then scaled down.
@@ -213,3 +255,86 @@ image-part: $(PART_BUILD)/placed.def
 	  IMAGE=$(PART_BUILD)/placed.png \
 	  $(OPENROAD) -exit -no_init flow/common/save_image.tcl
 	convert $(PART_BUILD)/placed.png -resize 800x800 -colors 64 doc/images/pcl_part_placed.png
+
+# ------------------------------------------------------------------------
+# pcl_part: routed layout, views and checks
+# ------------------------------------------------------------------------
+
+POPPY         ?= poppy
+PART_LEFS      = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef
+PART_REPORTS   = $(PART_WORK)/reports/asap7/pcl_part/base
+PART_FINAL     = $(PART_BUILD)/final
+PART_VIEW_SDC  = $(PART_BUILD)/pcl_part_views.sdc
+SCAN_NETLIST  ?= $(PART_FINAL).v
+SIM_CELLS      = $(PART_BUILD)/sim_cells
+
+.PHONY: final-part report-part views-part scan-sim-part eqcheck-final-part image-routed-part part
+
+# The flow's last stages add fill, extract the layout and stream the GDS,
+# in which the SRAMs stay black boxes.
+final-part: part-stale
+	$(part_placement)
+	$(PART_FLOW) finish
+	for ext in odb def v gds spef; do cp $(PART_RESULTS)/6_final.$$ext $(PART_FINAL).$$ext; done
+	cp $(PART_REPORTS)/scan_chains.rpt $(PART_BUILD)/scan_chains.rpt
+
+# Setup at the slow corner and hold at the fast one, each in a run of
+# its own, in mode func with scan_en held low as sign-off holds it
+report-part: $(PART_FINAL).odb
+	ODB=$(PART_FINAL).odb SPEF=$(PART_FINAL).spef SDC=$(PART_SDC) SCAN_EN=0 CORNER_NAME=slow \
+	  LIBS="$(SLOW_CELL_LIBS) $(PART_MACROS)" REPORT=$(PART_BUILD)/routed_slow.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_routed.tcl > $(PART_BUILD)/routed_slow.log 2>&1
+	ODB=$(PART_FINAL).odb SPEF=$(PART_FINAL).spef SDC=$(PART_SDC) SCAN_EN=0 CORNER_NAME=fast \
+	  LIBS="$(call kit_libs,FF) $(PART_MACROS)" REPORT=$(PART_BUILD)/routed_fast.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_routed.tcl > $(PART_BUILD)/routed_fast.log 2>&1
+	@cat $(PART_BUILD)/routed_slow.rpt $(PART_BUILD)/routed_fast.rpt
+
+# Abstract and timing views for the top. Each corner's view is written in a
+# run of its own, from constraints without driving cells.
+# $(call part_view,corner name,kit corner,lef)
+define part_view
+	ODB=$(PART_FINAL).odb SPEF=$(PART_FINAL).spef SDC=$(PART_VIEW_SDC) \
+	  LIBS="$(call kit_libs,$(2)) $(PART_MACROS)" LIBRARY=pcl_part_$(1) \
+	  LIB=$(PART_BUILD)/pcl_part_$(1).lib LEF=$(3) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_views.tcl > $(PART_BUILD)/views_$(1).log 2>&1
+endef
+
+views-part: $(PART_FINAL).odb
+	scripts/view_sdc.sh $(PART_SDC) $(PART_VIEW_SDC)
+	$(call part_view,slow,SS,$(PART_BUILD)/pcl_part.lef)
+	$(call part_view,typical,TT,)
+	$(call part_view,fast,FF,)
+	@ls -l $(PART_BUILD)/pcl_part.lef $(PART_BUILD)/pcl_part_*.lib
+
+# Scan shift through both chains of a netlist, by default the routed one.
+# The kit's cell models come in RVT only, so each gets a copy for LVT and
+# SLVT at run time.
+scan-sim-part: $(SCAN_NETLIST) $(PART_BUILD)/scan_chains.rpt
+	rm -rf $(SIM_CELLS) && mkdir -p $(SIM_CELLS)
+	for vt in R L SL; do \
+	  for model in $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SIM_CELLS)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	set -o pipefail; set -- $$(awk '/^chain/ {print $$4}' $(PART_BUILD)/scan_chains.rpt); \
+	$(POPPY) sim tb/scan_shift_tb.sv $(SCAN_NETLIST) sim/icg_model.v sim/fakeram7_64x256.v \
+	  $$(for model in $(SIM_CELLS)/*.v; do echo -v $$model; done) --top scan_shift_tb -nospecify \
+	  +chain0=$$1 +chain1=$$2 +flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)) \
+	  > $(PART_BUILD)/scan_sim.log 2>&1; status=$$?; \
+	grep 'scan shift' $(PART_BUILD)/scan_sim.log; exit $$status
+
+eqcheck-final-part: $(PART_FINAL).v
+	$(call equivalence,pcl_part,$(PART_BUILD),$(PART_MACROS),,$(PART_RTL),clk,$(PART_FINAL).v,eqcheck_final,scan_en,scan_out)
+
+image-routed-part: $(PART_FINAL).def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 LEFS="$(PART_LEFS)" DEF=$(PART_FINAL).def \
+	  IMAGE=$(PART_BUILD)/routed.png $(OPENROAD) -exit -no_init flow/common/save_image.tcl > $(PART_BUILD)/image.log 2>&1
+	convert $(PART_BUILD)/routed.png -resize 800x800 -colors 64 doc/images/pcl_part_routed.png
+	@ls -l doc/images/pcl_part_routed.png
+
+# Everything of the partition from its RTL, also from an empty build
+# folder. The later targets read the files of the earlier ones.
+.NOTPARALLEL: part
+part: synth-part eqcheck-part place-part final-part report-part views-part scan-sim-part \
+      eqcheck-final-part image-routed-part
