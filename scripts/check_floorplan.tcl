@@ -401,5 +401,85 @@ check "scan flops" {
     "$scan scan flops, [llength $plain] plain[expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]"
 }
 
+# Each chain runs from its scan input through buffers and inverters to SI
+# pins, and from each flop's QN to the next, until a scan output. Paths
+# that leave through other ports are functional. Every scan flop lies on
+# exactly one chain, and no chain ends on the first stage of a
+# synchronizer.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set out [[lindex [lsearch -all -inline -not [lmap i [$inst getITerms] {expr {[$i isOutputSignal] ? $i : ""}}] ""] 0] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+check "scan chains" {
+  set scan {}
+  foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict set scan [$inst getName] 0
+    }
+  }
+  set lengths {}
+  set misses {}
+  foreach bterm [lsort [lmap b [$block getBTerms] {expr {[string match scan_in* [$b getName]] ? [$b getName] : [continue]}}]] {
+    set net [[$block findBTerm $bterm] getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        lappend misses "$bterm: [llength $loads] scan loads after [expr {$last eq "" ? "the port" : [$last getName]}]"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        if {$last ne "" && [string match *sync.first* [$last getName]]} {
+          lappend misses "$bterm ends on the synchronizer stage [$last getName]"
+        }
+        break
+      }
+      if {![dict exists $scan [$object getName]] || [dict get $scan [$object getName]]} {
+        lappend misses "$bterm reaches [$object getName] twice or off the scan flops"
+        break
+      }
+      dict set scan [$object getName] 1
+      incr length
+      set last $object
+      set net [[$object findITerm QN] getNet]
+    }
+    lappend lengths "$bterm $length"
+  }
+  set left [llength [lsearch -all [dict values $scan] 0]]
+  if {$left > 0} {
+    lappend misses "$left scan flops on no chain"
+  }
+  list [expr {[llength $lengths] > 0 && [llength $misses] == 0}] \
+    [expr {[llength $misses] ? [join [lrange $misses 0 3] "; "] : "[join $lengths ", "] flops, all [dict size $scan] stitched"}]
+}
+
 puts [expr {$failures ? "check_floorplan: $failures targets missed" : "check_floorplan: all targets met"}]
 exit [expr {$failures ? 1 : 0}]

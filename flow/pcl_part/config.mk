@@ -59,6 +59,13 @@ export FP_WEST_CHANNEL = 40
 export FP_PAIR_GAP     = 4
 export FP_EAST_STRIP   = 24
 export FP_PIN_KEEPOUT  = 6
+
+# Stacked SRAMs stand 3.84 um apart, within both halos, so that no row fits
+# between them. Without the gap one SRAM's control pins met the 256 read
+# pins of the next one above, and only M6 crossed a column: global routing
+# overflowed at those edges. Each gap gives about 180 horizontal tracks on
+# M2 and M4 across the column.
+export FP_SRAM_GAP     = 3.84
 export FP_KEY_CORNER   = 15
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_SCRIPTS)/dont_use.tcl
@@ -83,10 +90,21 @@ export POST_PDN_TCL      = $(PART_SCRIPTS)/pins.tcl
 # ------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.50
+
+# Cells keep one site free on each side, two while placed globally. The AND
+# gates and buffers beside the SRAMs' pin bands otherwise packed their pins
+# so densely that global routing was left a track short on a few edges.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_SCRIPTS)/dont_use.tcl
+
+# Scan chains are stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(PART_SCRIPTS)/post_global_place.tcl
+export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_R
+export SCAN_LEAF_BUFFER      = BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------
 # Routing
@@ -95,3 +113,12 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_SCRIPTS)/dont_use.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# ------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------
+
+# Settings of the clock tree and of routing stand in files of their own,
+# so that a change there restarts the flow at that stage.
+include $(PART_SCRIPTS)/clock.mk
+include $(PART_SCRIPTS)/route.mk

@@ -10,7 +10,8 @@
 #
 # Each pair faces its pin edges across its channel. The columns of four stand
 # on the south edge, which leaves the north-east corner free for the key
-# register and the key pins. Positions are in microns.
+# register and the key pins. Stacked SRAMs stand FP_SRAM_GAP apart.
+# Positions are in microns.
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -34,9 +35,11 @@ proc part_geometry {} {
   set sram_h  [expr {[$master getHeight] / double($dbu)}]
 
   # SRAM pins lie on M4 at the 48 nm track pitch, so the columns start on
-  # that pitch and stacked SRAMs (46.8 um, 975 tracks) stay on it.
+  # that pitch and stacked SRAMs (46.8 um, 975 tracks) and the gaps between
+  # them stay on it.
   set pitch 0.048
   set y0 [snap_up $core_y0 $pitch]
+  set sram_gap [snap_up $::env(FP_SRAM_GAP) $pitch]
   set x0 [snap_up $core_x0 0.108]
 
   set column0 $x0
@@ -49,6 +52,7 @@ proc part_geometry {} {
   dict set geometry core         [list $core_x0 $core_y0 $core_x1 $core_y1]
   dict set geometry sram_w       $sram_w
   dict set geometry sram_h       $sram_h
+  dict set geometry sram_pitch   [expr {$sram_h + $sram_gap}]
   dict set geometry y0           $y0
   dict set geometry columns      [list $column0 $column1 $column2 $column3]
   dict set geometry heights      {5 4 5 4}

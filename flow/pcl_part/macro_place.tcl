@@ -8,6 +8,7 @@ set block    [ord::get_db_block]
 set geometry [part_geometry]
 set sram_w   [dict get $geometry sram_w]
 set sram_h   [dict get $geometry sram_h]
+set pitch    [dict get $geometry sram_pitch]
 set y0       [dict get $geometry y0]
 
 # SRAMs by slice number
@@ -35,7 +36,7 @@ foreach x [dict get $geometry columns] count [dict get $geometry heights] \
       error "macro placement: no SRAM for slice $slice"
     }
     set inst [dict get $srams $slice]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$y0 + $row * $sram_h}]] \
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y0 + $row * $pitch}]] \
       -orientation $orient -exact
     $inst setPlacementStatus FIRM
     incr slice
@@ -47,7 +48,7 @@ foreach x [dict get $geometry columns] count [dict get $geometry heights] \
 # narrow for a tapped row, so nothing is placed there. Above the shorter
 # column the rows run on to the taller one.
 lassign [dict get $geometry gap] gap_x0 gap_x1
-set gap_top [expr {$y0 + [lindex [dict get $geometry heights] 1] * $sram_h}]
+set gap_top [expr {$y0 + ([lindex [dict get $geometry heights] 1] - 1) * $pitch + $sram_h}]
 create_blockage -region [list $gap_x0 $y0 $gap_x1 $gap_top]
 
 # Keep-out along the pin edges
@@ -58,7 +59,7 @@ create_blockage -region [list $gap_x0 $y0 $gap_x1 $gap_top]
 set keepout $::env(FP_PIN_KEEPOUT)
 foreach x [dict get $geometry columns] count [dict get $geometry heights] \
     orient [dict get $geometry orients] {
-  set top [expr {$y0 + $count * $sram_h}]
+  set top [expr {$y0 + ($count - 1) * $pitch + $sram_h}]
   if {$orient eq "MY"} {
     set edge [expr {$x + $sram_w}]
     create_blockage -soft -region [list $edge $y0 [expr {$edge + $keepout}] $top]

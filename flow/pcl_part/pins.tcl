@@ -62,7 +62,15 @@ foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
 if {$best eq ""} {
   error "pins: no room between the M6 straps for the clock pin"
 }
-place_pin -pin_name clk -layer M6 -location [list $clock_x $best] -pin_size {0.48 0.16}
+# The router allows M6 shapes only on the layer's tracks, so the pin's
+# centre goes onto the nearest M6 track in both directions.
+set grid [$block findTrackGrid $m6]
+set best [lindex [lsort -real -index 1 [lmap y [$grid getGridY] \
+  {list $y [expr {abs($y / double($dbu) - $best)}]}]] 0 0]
+set clock_x [lindex [lsort -real -index 1 [lmap x [$grid getGridX] \
+  {list $x [expr {abs($x / double($dbu) - $clock_x)}]}]] 0 0]
+place_pin -pin_name clk -layer M6 -location [list [expr {$clock_x / double($dbu)}] [expr {$best / double($dbu)}]] \
+  -pin_size {0.48 0.16}
 
 # Key in and key out at the north-east corner
 # Each key hop between neighbouring partitions runs through this corner, so
