@@ -1,3 +1,173 @@
 # ------------------------------------------------------------------------
 # checks.mk  Project checks beyond the sign-off command
 # ------------------------------------------------------------------------
+
+CHECKS_BUILD ?= $(BUILD)/checks
+STA          ?= sta
+PYTHON       ?= python3
+
+CHECK_PARTITIONS = u_part0 u_part1 u_part2 u_part3
+
+# Inputs: each level's final layout, netlist and parasitics. Any of them
+# can be pointed elsewhere, such as at a bad copy under $(CHECKS_BUILD).
+CHECK_PART_DEF     ?= $(BUILD)/pcl_part/final.def
+CHECK_TOP_DEF      ?= $(BUILD)/pcl_top/final.def
+CHECK_PART_NETLIST ?= $(BUILD)/pcl_part/final.v
+CHECK_TOP_NETLIST  ?= $(BUILD)/pcl_top/final.v
+
+# Parasitics of one corner (slow or fast) where the flow writes them per
+# corner, else the one set that ASAP7's extraction rules give
+check_spef = $(firstword $(wildcard $(BUILD)/$(1)/final_$(2).spef) $(BUILD)/$(1)/final.spef)
+CHECK_PART_SPEF_SS ?= $(call check_spef,pcl_part,slow)
+CHECK_PART_SPEF_FF ?= $(call check_spef,pcl_part,fast)
+CHECK_TOP_SPEF_SS  ?= $(call check_spef,pcl_top,slow)
+CHECK_TOP_SPEF_FF  ?= $(call check_spef,pcl_top,fast)
+
+# The top's own tap is the net that the H-tree script names in the top's
+# clock settings, the input of the top's clock tree.
+CLOCK_TOP_TAP ?= $(shell sed -n 's/^export HTREE_TAP_NET *= *//p' flow/pcl_top/clock.mk 2>/dev/null)
+CHECK_SDC     ?= constraints/pcl_top.sdc
+
+CHECK_PART_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef
+CHECK_TOP_LEFS  = $(KIT_LEFS) $(BUILD)/pcl_part/pcl_part.lef \
+                  $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: checks check-flat-timing check-clocks check-cells-part check-cells-top flat-inputs \
+        signoff signoff-pcl_part signoff-pcl_top
+
+# ------------------------------------------------------------------------
+# Libraries for flat timing
+# ------------------------------------------------------------------------
+
+# OpenSTA passes no clock edge through an ICG whose enable or test enable
+# is held at 1, which leaves the gated registers untimed in shift. The
+# clock arc's when condition is therefore dropped from a run-time copy of
+# each sequential library.
+check_seq_libs = $(foreach vt,$(FLOW_VTS),$(CHECKS_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+check_libs     = $(filter-out %_SEQ_$(1)_nldm_220123.lib,$(call kit_libs,$(1))) $(call check_seq_libs,$(1)) \
+                 $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+$(CHECKS_BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";$$/\1/' $< > $@
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@) -eq 0
+
+# ------------------------------------------------------------------------
+# Flat timing: one session for each mode and corner
+# ------------------------------------------------------------------------
+
+FLAT_BUILD   = $(CHECKS_BUILD)/flat
+FLAT_CORNERS = SS FF
+FLAT_MODES   = func shift
+FLAT_JOBS   ?= 4
+FLAT_FIGURES = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/$(corner)_$(mode).txt))
+FLAT_FILES   = $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PART_SPEF_SS) $(CHECK_PART_SPEF_FF) \
+               $(CHECK_TOP_SPEF_SS) $(CHECK_TOP_SPEF_FF) $(CHECK_SDC) /opt/signoff/sdc.tcl
+
+# The list of inputs, their sizes and times changes whenever one of them
+# does, or appears or goes, so no figure outlives the files it came from.
+flat-inputs: ;
+
+$(FLAT_BUILD)/inputs: flat-inputs
+	@mkdir -p $(@D)
+	@ls -lL --time-style=full-iso $(FLAT_FILES) 2>&1 | sort > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A session that fails leaves no figures, which the reports count as a miss.
+$(FLAT_BUILD)/%.txt: $(FLAT_BUILD)/inputs scripts/checks/flat_timing.tcl \
+                     $(foreach corner,$(FLAT_CORNERS),$(call check_seq_libs,$(corner)))
+	@rm -f $@ $(if $(filter SS_func,$*),$(FLAT_BUILD)/clock_sinks.txt)
+	@echo "flat timing $(subst _, ,$*): started"
+	-@CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	  LIBS="$(call check_libs,$(word 1,$(subst _, ,$*)))" \
+	  NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)" TOP=pcl_top PARTITIONS="$(CHECK_PARTITIONS)" \
+	  PART_SPEF=$(CHECK_PART_SPEF_$(word 1,$(subst _, ,$*))) TOP_SPEF=$(CHECK_TOP_SPEF_$(word 1,$(subst _, ,$*))) \
+	  SDC=$(CHECK_SDC) FIGURES=$@ PATHS=$(FLAT_BUILD)/$*.paths \
+	  CLOCK_SINKS=$(if $(filter SS_func,$*),$(FLAT_BUILD)/clock_sinks.txt) TOP_TAP=$(CLOCK_TOP_TAP) \
+	  $(STA) -no_init -no_splash -exit scripts/checks/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
+	  echo "flat timing $(subst _, ,$*): $$(if [ -f $@ ]; then echo finished; else echo "no figures, see $(FLAT_BUILD)/$*.log"; fi)"
+
+check-flat-timing:
+	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(FLAT_FIGURES)
+	@$(PYTHON) scripts/checks/flat_report.py --figures $(FLAT_BUILD) --report $(CHECKS_BUILD)/flat_timing.rpt \
+	  --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" --inputs "$(FLAT_FILES)"
+
+# Insertion, skew and tap arrival come from the session at SS in func.
+check-clocks:
+	@$(MAKE) --no-print-directory $(FLAT_BUILD)/SS_func.txt
+	@$(PYTHON) scripts/checks/clock_report.py --sinks $(FLAT_BUILD)/clock_sinks.txt \
+	  --figures $(FLAT_BUILD)/SS_func.txt --report $(CHECKS_BUILD)/clocks.rpt --partitions "$(CHECK_PARTITIONS)"
+
+# ------------------------------------------------------------------------
+# Cell, floorplan and pin checks of each level's final layout
+# ------------------------------------------------------------------------
+
+# $(call cell_checks,level,def,lefs,extra environment)
+define cell_checks
+	@mkdir -p $(CHECKS_BUILD)
+	@LEVEL=$(1) DEF=$(2) LEFS="$(3)" REPORT=$(CHECKS_BUILD)/cells_$(1).rpt $(4) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/checks/cell_checks.tcl > $(CHECKS_BUILD)/cells_$(1).log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|cell checks)' $(CHECKS_BUILD)/cells_$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_BUILD)/cells_$(1).log; then \
+	    echo "FAIL cell checks $(1): exit $$status before any figure, see $(CHECKS_BUILD)/cells_$(1).log"; fi; \
+	  exit $$status
+endef
+
+check-cells-part:
+	$(call cell_checks,part,$(CHECK_PART_DEF),$(CHECK_PART_LEFS))
+
+check-cells-top:
+	$(call cell_checks,top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),PARTITIONS="$(CHECK_PARTITIONS)")
+
+# Every check, each run whatever the others gave
+CHECK_TARGETS = check-flat-timing check-clocks check-cells-part check-cells-top
+
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# ------------------------------------------------------------------------
+# Sign-off run
+# ------------------------------------------------------------------------
+
+# Every level is rebuilt from its sources to GDS, after its build folder
+# is removed, so that nothing from an earlier run is judged. SIGNOFF_CLEAN=0
+# keeps the folders for a run on what is already built. The sign-off
+# command runs on one level at a time. Each step runs whatever the earlier
+# ones gave, and the summary lists them all.
+SIGNOFF_CLEAN ?= 1
+SIGNOFF_RUN    = $(CHECKS_BUILD)/signoff
+SIGNOFF_STEPS  = part top signoff-pcl_part signoff-pcl_top $(CHECK_TARGETS) xprop scan-sim-part
+
+signoff-pcl_part signoff-pcl_top:
+	signoff run signoff/$(@:signoff-%=%).toml
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
+	@changed=$$(git status --porcelain 2>&1 | wc -l); \
+	  { echo "commit $$(git rev-parse --short HEAD), $$changed files differ from it"; } > $(SIGNOFF_RUN)/checkout.log; \
+	  if [ $$changed -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	  printf '%-20s %-6s %7s  %s\n' checkout $$result 0s "$$(cat $(SIGNOFF_RUN)/checkout.log)" >> $(SIGNOFF_RUN)/summary.txt
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(PART_BUILD) $(TOP_BUILD) $(FLAT_BUILD) $(CHECKS_BUILD)/lib)
+	@mkdir -p $(SIGNOFF_RUN); for step in $(SIGNOFF_STEPS); do \
+	  log=$(SIGNOFF_RUN)/$$step.log; start=$$(date +%s); \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step > $$log 2>&1; status=$$?; \
+	  case $$step in \
+	    signoff-*) note=$$(grep -E '^SIGNOFF ' $$log | tail -1); \
+	               if [ "$$note" = "SIGNOFF PASS" ]; then result=PASS; else result=FAIL; fi; \
+	               note=$${note:-exit $$status, no verdict} ;; \
+	    *)         if [ $$status -eq 0 ]; then result=PASS; note=""; else result=FAIL; \
+	                 note=$$(grep -E '^FAIL|\*\*\*|Error' $$log | head -1); fi ;; \
+	  esac; \
+	  printf '%-20s %-6s %7s  %s\n' $$step $$result "$$(( $$(date +%s) - start ))s" "$$note" >> $(SIGNOFF_RUN)/summary.txt; \
+	done
+	@echo; printf '%-20s %-6s %7s  %s\n' Step Result Time Note; cat $(SIGNOFF_RUN)/summary.txt
+	@if grep -q '^[^ ]* *FAIL' $(SIGNOFF_RUN)/summary.txt; then \
+	  echo "signoff: not signed off, see $(SIGNOFF_RUN)"; exit 1; fi
+	@echo "signoff: every level passed the sign-off command and the project's checks"
