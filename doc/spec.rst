@@ -612,13 +612,16 @@ Total                                                  31,530
 Outline at 46%                                         68,540
 =====================================================  ==========
 
-This gives a side of 262 um. The top's floorplan uses 265 um, which holds
-about 26,800 cells at 46% (estimate). The floorplan script sets the final
-side from the synthesized cell area.
+This gives a side of 262 um. The floorplan script sets the final side from
+the measured cell area: 13,400 cells synthesized, and about 2,700 um2 of
+cells after scan, taps and repair, give a core of 259.2 um and a die of
+261.36 um at 45.8% utilization.
 
 The SRAMs have all their pins on one edge on M4 and block M1 to M4 only.
-They stand in four columns of five and four, at most 234 um high, as two
-facing pairs. The two columns of a pair face each other with their pin edges
+They stand in four columns of five and four as two facing pairs. Stacked
+SRAMs are 3.84 um apart, which separates one SRAM's control pins from the
+next one's read pins and leaves tracks across the column, so a column of
+five is 251.9 um high. The two columns of a pair face each other with their pin edges
 (one of them mirrored), and the logic channel between them ANDs the nine
 reads of the pair. The four columns take 133 um, so the two channels share
 about 130 um (estimate). The channel nearer the top's column holds the final
