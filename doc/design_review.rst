@@ -9,10 +9,10 @@ Sanicle-PCL Design Review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported each fault with the case that shows it (R1 to R14). A
-second reading of the fixed plan found four more (C1 to C4). Every fix is now
+The plan was reviewed before design work, with only the requirements and
+the plan as input. Concrete cases were worked through it, and each fault is
+reported with the case that shows it (R1 to R14). A second reading of the
+fixed plan found four more (C1 to C4). Every fix is now
 part of the specification. The table lists each finding with the test or run
 that covers it. Testbench runs are named by their ``+test=`` argument.
 
@@ -35,7 +35,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
        (``CORE_RESET``). While it is set a ``COMMIT`` gets ERROR at once, a
        pending request is dropped and ``LOST`` records the lost commit. Staging
        writes wait only for the copy, and every wait state is bounded.
-     - ``+test=reset_core``, ``+test=handshake_phases``
+     - ``+test=core_reset``, ``+test=commit_reset``
    * - R2
      - Commit A's token runs toward the action table when ``hresetn`` clears
        the ``hclk`` side. Commit B raises the request, A's acknowledge is taken
@@ -47,7 +47,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
        ``hresetn`` the handshake counts as busy for two cycles while the
        acknowledge synchronizer fills, and no request is raised while the
        synchronized acknowledge is high. The staging register has no reset.
-     - ``+test=reset_ahb``, ``+test=handshake_phases``
+     - ``+test=bus_reset``, ``+test=commit_reset``
    * - R3
      - Taps 20 ps apart, the top's tree 30 ps off the partitions' and SRAM
        clocks 40 ps early gave 90 to 120 ps between sinks before leaf spread
@@ -84,7 +84,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - Each partition raises ``hit_more`` when matches remain after its last
        stage, and the merge appends nothing after such a partition, so the
        result is always a correct prefix.
-     - ``+test=match_counts``, with 0, 1, ``HIT_STAGES``, ``HIT_STAGES`` + 1
+     - ``+test=partitions``, with 0, 1, ``HIT_STAGES``, ``HIT_STAGES`` + 1
        and 256 matches in one partition, also with ``HIT_STAGES`` = 6
    * - R7
      - Mirroring one master keeps its north edge on the channel and its east
@@ -103,7 +103,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - moderate
      - The selection is table state, written only by commits, kept through
        both resets and undefined after power-up until written.
-     - ``+test=keysel_reset``
+     - ``+test=core_reset``
    * - R9
      - The kit's SRAM models are an empty stub or OR each write into the old
        word and drive X when not read, so a rewritten action read back as the
@@ -122,7 +122,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - Clock gates serve data registers only, enabled by the incoming valid
        bit. Valid bits, credits, pointers, handshake state and synchronizers
        stay on the free-running clock.
-     - ``+test=bubbles``, with duplicate results checked by the scoreboard
+     - ``+test=core_reset``, with duplicate results checked by the scoreboard
    * - R11
      - Through the synchronizers ``key_ready`` stays high for two or three
        ``clk`` cycles after ``rst_n`` falls, and a ``COMMIT`` in that window
@@ -130,7 +130,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - minor
      - Every reset outcome is stated in synchronized cycles, from the pin's
        edge to the first cycle in which each port again accepts a transfer.
-     - ``+test=reset_core``, ``+test=reset_ahb``, each with keys offered
+     - ``+test=core_reset``, ``+test=bus_reset``, each with keys offered
        during the reset and an access in the first cycle after it
    * - R12
      - Sending all 32 group enables to partition 0 needs a partition number
@@ -138,7 +138,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - minor
      - The top delays each partition's eight enables to meet its key and
        drives them on ``gen[7:0]``.
-     - ``+test=random_commits``
+     - ``+test=traffic``
    * - R13
      - A partition clock pin at the centre of the outline falls on the seam of
        the two middle SRAM columns, where no root buffer can be placed.
@@ -162,7 +162,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - A commit is outstanding until two ``hclk`` cycles after the synchronized
        acknowledge is seen low, and ``LOST`` is set if ``CORE_RESET`` rises
        within that window.
-     - ``+test=handshake_phases``, ``+test=reset_core``
+     - ``+test=commit_reset``, ``+test=core_reset``
    * - C2
      - An asynchronous assertion of ``rst_n`` could let an SRAM sample a write
        enable while its address select changes, and write a wrong word.
@@ -170,7 +170,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - Every reset is synchronized on both edges, and every ``clk``-domain flop
        uses a synchronous reset, so SRAM enables, write enables and address
        selects are timed as data.
-     - ``+test=reset_core``, ``+test=keysel_reset``, which check the tables
+     - ``+test=core_reset``, which check the tables
        after resets in mid-traffic
    * - C3
      - The top's IR analysis carried only the top's own SRAM power (14 mW),
@@ -186,4 +186,4 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - ``STATUS.BUSY`` clears only after the last table write, so keys
        accepted after ``BUSY`` reads 0 see the new contents. The bubble is
        stated as the ordering point.
-     - ``+test=commit_busy``, ``+test=random_commits``
+     - ``+test=busy``, ``+test=traffic``
