@@ -30,6 +30,19 @@ name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
 # ------------------------------------------------------------------------
+# Partition testbench
+# ------------------------------------------------------------------------
+
+# The top's bench never reads hit_valid, so the partition alone is
+# checked as well
+[[extra_bench]]
+top       = "pcl_part_tb"
+files     = ["tb/pcl_part_tb.sv"]
+inc       = ["rtl"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2"]
+
+# ------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------
 
