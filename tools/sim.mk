@@ -91,3 +91,44 @@ xprop: $(SIM_BUILD)/poppy/files.f
 	elapsed=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); failed=0; \
 	$(call sim_judge,$(SIM_BUILD)/poppy/xprop.log,xprop) \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------
+# Partition bench, in Poppy and in Verilator
+# ------------------------------------------------------------------------
+PART_SIM_BUILD ?= $(SIM_BUILD)/part
+PART_SIM_FILES := sim/fakeram7_64x256.v sim/icg_model.v \
+                  rtl/pcl_clock_gate.v rtl/pcl_sram_match.v rtl/pcl_match_and.v \
+                  rtl/pcl_ffc_stage.v rtl/pcl_part.v tb/pcl_part_tb.sv
+PART_SIM_RUNS  := seed1 seed2
+
+PART_SIM_ARGS_seed1 := +seed=1
+PART_SIM_ARGS_seed2 := +seed=2
+
+.PHONY: sim-part
+
+$(PART_SIM_BUILD)/poppy/files.f: $(PART_SIM_FILES) rtl/pcl_params.vh
+	@mkdir -p $(@D)
+	@printf '%s\n' --timescale 1ns/1ps -I rtl --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  $(PART_SIM_FILES) > $@
+
+$(PART_SIM_BUILD)/verilator/pcl_part_tb: $(PART_SIM_FILES) rtl/pcl_params.vh
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  -j $(SIM_THREADS) -Irtl --top-module pcl_part_tb --Mdir $(@D) -o pcl_part_tb $(PART_SIM_FILES) \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+
+sim-part: $(PART_SIM_BUILD)/poppy/files.f $(PART_SIM_BUILD)/verilator/pcl_part_tb
+	@failed=0; \
+	$(foreach run,$(PART_SIM_RUNS), \
+	  start=$$(date +%s.%N); \
+	  poppy sim -f $< --top pcl_part_tb --seed $(SIM_SEED) $(PART_SIM_ARGS_$(run)) +period_ns=$(SIM_PERIOD) \
+	    > $(PART_SIM_BUILD)/poppy/$(run).log 2>&1; \
+	  elapsed=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  $(call sim_judge,$(PART_SIM_BUILD)/poppy/$(run).log,poppy $(run))) \
+	$(foreach run,$(PART_SIM_RUNS), \
+	  start=$$(date +%s.%N); \
+	  $(PART_SIM_BUILD)/verilator/pcl_part_tb $(PART_SIM_ARGS_$(run)) +period_ns=$(SIM_PERIOD) \
+	    > $(PART_SIM_BUILD)/verilator/$(run).log 2>&1; \
+	  elapsed=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  $(call sim_judge,$(PART_SIM_BUILD)/verilator/$(run).log,verilator $(run))) \
+	test $$failed -eq 0
