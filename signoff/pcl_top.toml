@@ -108,15 +108,14 @@ reason = "AHB-Lite signals that the register block does not need: every access i
 # Power
 # ------------------------------------------------------------------------
 
-# SRAM figures are the locked ones. Each partition counts 18 x 4 mW of
-# SRAM and about 14 mW of logic and clock, an estimate for 22,000 cells at
-# 1.19 GHz until the partition's own run gives its figure.
+# SRAM figures are the locked ones. Each partition draws the power of its
+# own sign-off run (137.9 mW: its 18 SRAMs at 4 mW each plus the SRAMs'
+# Liberty power, logic and clock) at its M6 supply pins.
 # Feed points stand for the bump array, 100 um apart for each rail, in a
 # checkerboard. They sit on the centres of the top grid's M9 straps
 # (VDD at x = 7.2 + 20 k, VSS at x = 4.0 + 20 k) and move with them.
 [power]
 mode = "func"
-macro_mw.pcl_part = 86.0
 sources.VDD = [
     ["M9",  47.2,  17.3], ["M9", 147.2,  17.3], ["M9", 247.2,  17.3], ["M9", 347.2,  17.3], ["M9", 447.2,  17.3], ["M9", 547.2,  17.3],
     ["M9",  47.2, 117.3], ["M9", 147.2, 117.3], ["M9", 247.2, 117.3], ["M9", 347.2, 117.3], ["M9", 447.2, 117.3], ["M9", 547.2, 117.3],
