@@ -18,3 +18,7 @@ stitch_scan_chains \
   -trunk_size   12 \
   -keep_off_end {*sync.first*} \
   -report       $::env(REPORTS_DIR)/scan_chains.rpt
+
+# The chain's new buffers join the supply nets now, so that the placement
+# that CI checks has every supply pin connected.
+global_connect
