@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------
 
 CI_OUT        = $(BUILD)/ci
-CI_PART_DEF   = $(PART_BUILD)/global_place.def
+CI_PART_DEF   = $(PART_BUILD)/placed.def
 SIGNOFF_CORES = 8
 
 .PHONY: test ci-function-part ci-function-top ci-flow-part ci-floorplan-part \
@@ -20,13 +20,14 @@ ci-function-top:
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top-function
 
 # Synthesis, equivalence and the partition flow through global placement,
-# with its checks of endpoints, constraints, macros and supplies
+# with its checks of endpoints, constraints, macros and supplies, then the
+# legal placement and its timing repair (about a minute more), on which
+# the floorplan and early checks run
 ci-flow-part: ci-part
-	ODB=$(PART_RESULTS)/3_3_place_gp.odb DEF=$(CI_PART_DEF) \
-	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > /dev/null
+	$(MAKE) --no-print-directory place-part
 
-# Floorplan and scan targets on the globally placed partition; the DEF comes
-# from ci-flow-part, and a missing one fails the check.
+# Floorplan and scan targets on the placed partition; the DEF comes from
+# ci-flow-part, and a missing one fails the check.
 ci-floorplan-part:
 	$(MAKE) --no-print-directory check-floorplan-part PART_CHECK_DEF=$(CI_PART_DEF)
 
