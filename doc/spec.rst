@@ -665,8 +665,9 @@ Pins                                             Edge
 ===============================================  ==================================
 
 Plain channels hold only repeaters and clock buffers and are at most 12 um
-wide. The die is 2 x 265 + 40 = 570 um wide and 2 x 265 + 12 = 542 um high
-(estimate).
+wide. With the partition's measured side of 261.36 um, a column of
+39.96 um and a channel of 11.88 um, both cut to whole sites and rows, the
+die is 562.68 um wide and 534.60 um high.
 
 11.3 Layers
 -----------
@@ -707,25 +708,25 @@ activity of the workload run and are estimates until it is measured.
 The main sizes and margins follow from the sections above, as this table
 collects them.
 
-==================================  ==============================  ===================  ======================
-Quantity                            Derivation                      Value                Limit or margin
-==================================  ==============================  ===================  ======================
-Key rate                            800 Gb/s over 84-byte frames    1.19 keys per ns     one key per cycle
-Latency                             11 + ``HIT_STAGES``             19 cycles            22, 3 in reserve
-Credits and FIFO entries            19 + 1 + 1 + 1                  22                   full rate
-FIFO flops                          22 x 164                        3,608
-Top cells (estimate)                12,000 + FIFO                   about 15,600         24,000
-Partition cells (estimate)                                          about 22,000         44,000
-Partition side                      section 11.1                    262 um (265 used)    46% utilization
-Die                                 2 x 265 + 40, 2 x 265 + 12      570 x 542 um
-AND of the reads (estimate)         SRAM read 218 ps, two channels  about 680 ps         840 ps period
-Insertion                           240 + 290 + 27                  557 ps               595, 38 in reserve
-Skew                                20 + 10 + 25 + 40               95 ps                100, 5 in reserve
-SRAM power per partition            18 x 4 mW                       72 mW
-SRAM power at the top               4 x 3 + 2 mW                    14 mW
-IR drop                             1% + 2%                         3%                   3% per rail
-Commit occupancy (estimate)         section 6.4                     about 16 ``hclk``    20 wait states
-==================================  ==============================  ===================  ======================
+============================  ======================================  ==================  ==================
+Quantity                      Derivation                              Value               Limit or margin
+============================  ======================================  ==================  ==================
+Key rate                      800 Gb/s over 84-byte frames            1.19 keys per ns    one key per cycle
+Latency                       11 + ``HIT_STAGES``                     19 cycles           22, 3 in reserve
+Credits and FIFO entries      19 + 1 + 1 + 1                          22                  full rate
+FIFO flops                    22 x 164                                3,608
+Top cells, synthesized        estimate 12,000 + FIFO                  11,567              24,000
+Partition cells, synthesized  estimate 22,000                         13,394              44,000
+Partition side                section 11.1                            261.36 um           46% utilization
+Die                           2 x 261.36 + 39.96, 2 x 261.36 + 11.88  562.68 x 534.60 um
+AND of the reads (estimate)   SRAM read 218 ps, two channels          about 680 ps        840 ps period
+Insertion                     240 + 290 + 27                          557 ps              595, 38 in reserve
+Skew                          20 + 10 + 25 + 40                       95 ps               100, 5 in reserve
+SRAM power per partition      18 x 4 mW                               72 mW
+SRAM power at the top         4 x 3 + 2 mW                            14 mW
+IR drop                       1% + 2%                                 3%                  3% per rail
+Commit occupancy (estimate)   section 6.4                             about 16 ``hclk``   20 wait states
+============================  ======================================  ==================  ==================
 
 14 Risks and fallbacks
 ======================
