@@ -17,4 +17,6 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-20  pcl_part  420a0ef     synthesis     -69.6      n/a        n/a       n/a       n/a    1,721 um2   2026-12-20-part-synthesis.rst
 2026-12-20  pcl_part  d51ec4c     placement     +66.7      0          +2.4      n/a       n/a    n/a         2026-12-20-first-placement.rst
 2026-12-20  pcl_top   59281bb     placement     -144.6     -406.9     +9.3      n/a       n/a    3,321 um2   2026-12-20-first-placement.rst
+2026-12-20  pcl_part  577835a     routed        +42.2      0          +13.0     0         0      2,552 um2   2026-12-20-part-routing.rst
+2026-12-20  pcl_part  e0bcb53     sign-off      +49.5      0          +12.7     0         0      2,552 um2   2026-12-20-part-signoff.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
