@@ -766,5 +766,11 @@ or on the kit's abstract views are estimates.
 16 RTL freeze
 =============
 
-The RTL is not frozen yet. At freeze the outline joins the locked limits,
-and coverage joins the checks of every landing.
+The RTL is frozen at commit 46c23bf, the last commit that changed
+``rtl/``. At that point the bench passed in both simulators with every
+drawn mutant caught and full line and branch coverage, the partition had
+passed its whole sign-off run, and flat timing across both levels met in
+both modes at SS and FF. Coverage and mutants are part of the checks of
+every landing. From here on, a change to the RTL needs a reason from a
+report, a review finding or a failing test, and its commit names that
+reason.
