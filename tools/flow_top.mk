@@ -19,7 +19,8 @@ TOP_MACROS      = $(wildcard $(abspath $(PART_ABSTRACT))/pcl_part_slow.lib) $(TO
 TOP_FAST_MACROS = $(abspath $(PART_ABSTRACT))/pcl_part_fast.lib $(TOP_SRAM_LIBS)
 
 # The top runs beside the partition's flow, so it keeps to four threads.
-TOP_TARGETS = synth-top eqcheck-top floorplan-top place-top image-top $(TOP_BUILD)/synth.v
+TOP_TARGETS = synth-top eqcheck-top floorplan-top place-top image-top $(TOP_BUILD)/synth.v \
+              cts-top grt-top route-top final-top report-top tap-report-top image-routed-top top
 $(TOP_TARGETS): THREADS = 4
 
 # ------------------------------------------------------------------------
@@ -40,18 +41,28 @@ eqcheck-top: $(TOP_BUILD)/synth.v
 # Layout
 # ------------------------------------------------------------------------
 
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds
+# it; the layout's settings name only options that OpenROAD's takes.
+TOP_TREE_LIMITS = -max_skew 15
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
-           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) CLOCK_TREE_LIMITS="$(TOP_TREE_LIMITS)" \
            SDC_FILE=$(abspath $(TOP_SDC)) PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Scripts read by each stage, with the stage that must run again when one
 # of them changes
 TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
-             2_2_floorplan_macro:flow/pcl_top/pins.tcl \
-             3_3_place_gp:flow/pcl_top/post_global_place.tcl \
-             3_6_place_repair_timing:flow/common/dont_use.tcl
+             2_2_floorplan_macro:flow/pcl_top/macros.tcl,flow/pcl_top/pins.tcl \
+             2_4_floorplan_pdn:flow/pcl_top/pdn.tcl \
+             3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl \
+             3_5_place_dp:flow/pcl_top/column_logic.tcl \
+             3_6_place_repair_timing:flow/common/dont_use.tcl \
+             4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/pcl_top/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
+             5_1_grt:flow/pcl_top/route.mk,flow/pcl_top/pre_global_route.tcl,flow/pcl_top/post_global_route.tcl \
+             5_2_route:flow/pcl_top/post_detail_route.tcl \
+             6_1_fill:flow/pcl_top/finish.mk,flow/pcl_top/pre_final_report.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
 	@mkdir -p $(TOP_RESULTS)
@@ -76,9 +87,17 @@ top-stale: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 floorplan-top: top-stale
 	$(TOP_FLOW) floorplan
 
-place-top: top-stale
+# Placement ends with timing repair on the legal placement, which the
+# clock tree then starts from.
+define top_placement
 	$(TOP_FLOW) place
 	$(TOP_FLOW) place_repair_timing
+	if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_RESULTS)/3_place.odb ]; then \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb; fi
+endef
+
+place-top: top-stale
+	$(top_placement)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
 	ODB=$(TOP_BUILD)/placed.odb DEF=$(TOP_BUILD)/placed.def \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl
@@ -99,6 +118,77 @@ image-top: $(TOP_BUILD)/placed.def
 	  IMAGE=doc/images/pcl_top_placed.png $(OPENROAD) -exit -no_init flow/pcl_top/save_image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 	@ls -l doc/images/pcl_top_placed.png
+
+# ------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------
+
+.PHONY: cts-top grt-top route-top
+
+cts-top: top-stale
+	$(top_placement)
+	$(TOP_FLOW) cts
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_BUILD)/cts.odb
+
+# Global routing alone, to read its congestion before detailed routing
+grt-top: top-stale
+	$(top_placement)
+	$(TOP_FLOW) grt
+
+route-top: top-stale
+	$(top_placement)
+	$(TOP_FLOW) route
+
+# ------------------------------------------------------------------------
+# Routed layout, reports and checks
+# ------------------------------------------------------------------------
+
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/pcl_top/base
+TOP_FINAL    = $(TOP_BUILD)/final
+TOP_PART_LIB = $(abspath $(PART_ABSTRACT))/pcl_part_slow.lib
+
+.PHONY: final-top report-top tap-report-top image-routed-top top
+
+# Fill, extraction and the GDS, with each partition's layout merged in
+final-top: top-stale
+	$(top_placement)
+	$(TOP_FLOW) finish
+	for ext in odb def v gds spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_FINAL).$$ext; done
+	cat $(TOP_REPORTS)/scan_chains.rpt $(TOP_REPORTS)/scan_order.rpt > $(TOP_BUILD)/scan_chains.rpt
+
+# Setup at the slow corner and hold at the fast one, each in a session of
+# its own, in mode func with scan_en held low as sign-off holds it
+report-top: $(TOP_FINAL).odb
+	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) SCAN_EN=0 CORNER_NAME=slow \
+	  LIBS="$(SLOW_CELL_LIBS) $(TOP_MACROS)" REPORT=$(TOP_BUILD)/routed_slow.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_routed.tcl > $(TOP_BUILD)/routed_slow.log 2>&1
+	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) SCAN_EN=0 CORNER_NAME=fast \
+	  LIBS="$(call kit_libs,FF) $(TOP_FAST_MACROS)" REPORT=$(TOP_BUILD)/routed_fast.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_routed.tcl > $(TOP_BUILD)/routed_fast.log 2>&1
+	@cat $(TOP_BUILD)/routed_slow.rpt $(TOP_BUILD)/routed_fast.rpt
+
+# Late arrival at the H-tree's five taps at SS, on extracted parasitics
+tap-report-top: $(TOP_FINAL).odb
+	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) LIBS="$(SLOW_CELL_LIBS) $(TOP_MACROS)" \
+	  PARTITION=pcl_part PART_VIEW=$(TOP_PART_LIB) TAP=htree_top_tap/Y CLOCK=clk VIEW_DERATE=1.05 \
+	  REPORT=$(TOP_BUILD)/tap_arrival.rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/pcl_top/tap_arrival.tcl > $(TOP_BUILD)/tap_arrival.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/tap_arrival.log; exit 1; }
+	@cat $(TOP_BUILD)/tap_arrival.rpt
+
+# Cells are drawn only when they span a few pixels, so the picture is made
+# large and then scaled down.
+image-routed-top: $(TOP_FINAL).def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=2400 LEFS="$(TOP_LEFS)" DEF=$(TOP_FINAL).def \
+	  IMAGE=$(TOP_BUILD)/routed.png $(OPENROAD) -exit -no_init flow/pcl_top/save_image.tcl \
+	  > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+	convert $(TOP_BUILD)/routed.png -resize 800x800 -colors 64 doc/images/pcl_top_routed.png
+	@ls -l doc/images/pcl_top_routed.png
+
+# Everything of the top from its RTL, also from an empty build folder, once
+# the partition's layout and views exist
+top: synth-top eqcheck-top place-top check-floorplan-top final-top report-top tap-report-top image-routed-top
 
 # ------------------------------------------------------------------------
 # Floorplan check
