@@ -96,11 +96,36 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/post_global_place.tcl
 export SKIP_REPORT_METRICS    = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_SCRIPTS)/dont_use.tcl
 
+# After each legalization the logic that settled in a channel returns to
+# the column
+export POST_DETAIL_PLACE_TCL              = $(TOP_SCRIPTS)/column_logic.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_SCRIPTS)/column_logic.tcl
+
+# Reach (um) of the keep-outs at the corners of the crossing, along each
+# partition edge
+export CORNER_KEEPOUT = 4.0
+
+# Scan chains are stitched by location once the cells have places
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_LEAF_BUFFER = BUFx2_ASAP7_75t_R
+
 # ------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------
 
-# M8 and M9 carry only the power grid.
+# M8 and M9 carry only the power grid. Clock nets above the leaves, the
+# H-tree among them, route on M6 and M7: M6 along the channels and M7
+# alone over the partitions.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------
+
+# Settings of the clock tree and of routing stand in files of their own,
+# so that a change there restarts the flow at that stage.
+include $(TOP_SCRIPTS)/clock.mk
+include $(TOP_SCRIPTS)/route.mk
+include $(TOP_SCRIPTS)/finish.mk

@@ -63,7 +63,10 @@ foreach inst $partitions {
 
 # All SRAM pins are on the west edge. The macros keep 4 um off the
 # east side of the column, so that the partition pins there can escape
-# on M4, and face the logic lane along the west side.
+# on M4, and face the logic lane along the west side. The placer moves
+# each SRAM by less than a track so that its M4 pins lie on tracks; placed
+# exactly, two of the stacked action SRAMs and the group-select SRAM had
+# pins between tracks that the router could not reach.
 set sram_gap  4.0
 set stack_gap 2.0
 
@@ -71,7 +74,7 @@ set stack_gap 2.0
 set master [[lindex $group_select 0] getMaster]
 set x [expr {$column_right - $sram_gap - [microns [$master getWidth]]}]
 set y [expr {$channel_low - $stack_gap - [microns [$master getHeight]]}]
-place_macro -macro_name [[lindex $group_select 0] getName] -location [list $x $y] -orientation R0 -exact
+place_macro -macro_name [[lindex $group_select 0] getName] -location [list $x $y] -orientation R0
 [lindex $group_select 0] setPlacementStatus FIRM
 
 # Action SRAMs stacked above the AHB interface at the south end, table 0
@@ -86,7 +89,7 @@ foreach name [lsort -decreasing -dictionary [dict keys $by_name]] {
     set inst [dict get $by_name $name]
     set master [$inst getMaster]
     set x [expr {$column_right - $sram_gap - [microns [$master getWidth]]}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     $inst setPlacementStatus FIRM
     set y [expr {$y + [microns [$master getHeight]] + $stack_gap}]
 }

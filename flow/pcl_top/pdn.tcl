@@ -14,14 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5/M6 straps serve the top's own cells in the column and the
 # channel; partitions block them. M7 to M9 cover the whole die, with M8
-# and M9 for power alone. Feed points stand on M9.
+# and M9 for power alone. Feed points stand on M9. The M7 straps stand
+# clear of the column's edges, where the hops between partitions turn
+# round the partitions' corners; a pair of straps on the west edge left
+# the corner gcell of u_part1 three tracks short.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.8 -offset 7.400
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 20.0 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 20.0 -offset 4.000
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# post_global_place.tcl  Channels cleared of logic, opened to buffers
+# post_global_place.tcl  Channels cleared, scan chains stitched
 # ------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -33,3 +33,65 @@ puts "post_global_place.tcl: $moved cells moved into the column"
 foreach blockage [$block getBlockages] {
     $blockage setSoft
 }
+
+# Corners of the crossing
+# The hops between partitions turn round the partitions' inner corners,
+# where the gcells straddle the partitions' edges and are half blocked.
+# With the input stage's cells packed up to the corners, the gcells at
+# the corner of u_part1 ran out of tracks on M2 and M3. No cell stands
+# within CORNER_KEEPOUT um of each corner, in the channel or in the
+# column. Each keep-out starts beyond the end caps and taps along the
+# column's edge, which stay.
+set keep [expr {round($::env(CORNER_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+set channel_low  [expr {[$die yMin] + $side}]
+set channel_high [expr {[$die yMax] - $side}]
+set fixed [lmap inst [$block getInsts] {expr {[$inst isFixed] && ![[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set corners 0
+foreach x [list $column_left $column_right] {
+    foreach y [list $channel_low $channel_high] {
+        set x_low  [expr {$x == $column_left ? $x : $x - 2 * $keep}]
+        set x_high [expr {$x_low + 2 * $keep}]
+        # One keep-out on each side of the partition's edge, in the channel
+        # and in the column
+        foreach {y_low y_high} [list [expr {$y - 2 * $keep}] $y $y [expr {$y + 2 * $keep}]] {
+            set low  $x_low
+            set high $x_high
+            foreach inst $fixed {
+                set box [$inst getBBox]
+                if {[$box xMax] <= $low || [$box xMin] >= $high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} {
+                    continue
+                }
+                if {$x == $column_left} {
+                    set low [expr {max($low, [$box xMax])}]
+                } else {
+                    set high [expr {min($high, [$box xMin])}]
+                }
+            }
+            if {$high - $low >= $keep / 2} {
+                odb::dbBlockage_create $block $low $y_low $high $y_high
+                incr corners
+            }
+        }
+    }
+}
+puts "post_global_place.tcl: $corners keep-outs at the corners of the crossing"
+
+# ------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------
+
+# Two chains on clk and one on hclk, between the top's own scan ports. The
+# partitions' chains reach their ports through the RTL.
+source $::env(TOP_SCRIPTS)/scan_chains.tcl
+
+stitch_top_chains \
+  -domains     {{clk {scan_in[8] scan_in[9]} {scan_out[8] scan_out[9]}}
+                {hclk {scan_in[10]} {scan_out[10]}}} \
+  -sync_first  {*_sync.first*} \
+  -sync_second {*_sync.second*} \
+  -scan_en     scan_en \
+  -port_buffer $::env(SCAN_PORT_BUFFER) \
+  -leaf_buffer $::env(SCAN_LEAF_BUFFER) \
+  -leaf_size   32 \
+  -trunk_size  12 \
+  -report      $::env(REPORTS_DIR)/scan_chains.rpt

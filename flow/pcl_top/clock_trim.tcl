@@ -1,0 +1,189 @@
+# ------------------------------------------------------------------------
+# clock_trim.tcl  Leaf spread of the top's tree evened out
+# ------------------------------------------------------------------------
+
+proc sink_arrivals {sinks} {
+  return [lmap iterm $sinks {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+}
+
+# Buffer that drives a pin's net, unless it is held
+proc driving_buffer {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    return ""
+  }
+  return $inst
+}
+
+# Buffers of the tree from a leaf upwards, as far as they may be resized
+proc buffer_ancestors {leaf depth} {
+  set found {}
+  set inst $leaf
+  while {$inst ne "" && [llength $found] < $depth} {
+    lappend found $inst
+    set inst [driving_buffer [$inst findITerm A]]
+  }
+  return $found
+}
+
+proc spread_of {times} {
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+# Time by which a group of sinks stands outside a window
+proc window_excess {times low high} {
+  set excess 0.0
+  foreach time $times {
+    if {$time > $high} {
+      set excess [expr {$excess + $time - $high}]
+    } elseif {$time < $low} {
+      set excess [expr {$excess + $low - $time}]
+    }
+  }
+  return $excess
+}
+
+# Sinks below a buffer, through the buffers under it
+proc sinks_below {inst sinks} {
+  set found {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[dict exists $sinks $iterm]} {
+        lappend found $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Leaves whose sinks stand outside a window of the given width around
+# the mean are resized, or else the buffer above them, each to the size
+# that brings its sinks closest to the window, in rounds until the spread
+# fits or nothing gains. The tree is balanced on placement estimates, and
+# its long trunks in the column come out uneven on global routes and more
+# so once extracted. Parasitics need no new estimate while sizes are
+# tried, since only pin loads change; they are estimated again after each
+# round.
+#   sinks      clock pins whose spread counts
+#   masters    buffer sizes that may be used, smallest first
+#   estimate   command that brings the parasitics up to date
+# Returns the buffers that were resized.
+proc even_clock_leaves {sinks masters limit rounds estimate} {
+  set members [dict create]
+  set leaves [dict create]
+  foreach iterm $sinks {
+    dict set members $iterm 1
+    set leaf [driving_buffer $iterm]
+    if {$leaf ne ""} {
+      dict lappend leaves $leaf $iterm
+    }
+  }
+  set resized {}
+  set times [sink_arrivals $sinks]
+  set start [spread_of $times]
+  set spread $start
+  for {set round 0} {$round < $rounds && $spread > $limit} {incr round} {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low  [expr {$mean - $limit / 2.0}]
+    set high [expr {$mean + $limit / 2.0}]
+    set touched {}
+    set undo {}
+    set changes 0
+    dict for {leaf group} $leaves {
+      set before [window_excess [sink_arrivals $group] $low $high]
+      if {$before <= 0} {
+        continue
+      }
+      set best [list [expr {$before - 0.3}] "" ""]
+      foreach inst [buffer_ancestors $leaf 2] {
+        if {$inst in $touched} {
+          continue
+        }
+        set below [expr {$inst eq $leaf ? $group : [sinks_below $inst $members]}]
+        set original [$inst getMaster]
+        set base [window_excess [sink_arrivals $below] $low $high]
+        foreach master $masters {
+          if {$master eq $original} {
+            continue
+          }
+          $inst swapMaster $master
+          set gain [expr {$base - [window_excess [sink_arrivals $below] $low $high]}]
+          if {$before - $gain < [lindex $best 0]} {
+            set best [list [expr {$before - $gain}] $inst $master]
+          }
+        }
+        $inst swapMaster $original
+        if {[lindex $best 1] ne ""} {
+          break
+        }
+      }
+      lassign $best after inst master
+      if {$inst ne ""} {
+        lappend undo $inst [$inst getMaster]
+        $inst swapMaster $master
+        lappend touched $inst
+        lappend resized $inst
+        incr changes
+      }
+    }
+    if {$changes == 0} {
+      break
+    }
+    {*}$estimate
+    set times [sink_arrivals $sinks]
+    puts [format "clock trim: round %d, %d buffers resized, spread %.1f to %.1f" $round $changes $spread [spread_of $times]]
+    if {[spread_of $times] > $spread + 0.5} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
+      }
+      {*}$estimate
+      set times [sink_arrivals $sinks]
+      puts "clock trim: round $round taken back"
+      break
+    }
+    set spread [spread_of $times]
+  }
+  puts [format "clock trim: leaf spread %.1f to %.1f ps" $start $spread]
+  return [lsort -unique $resized]
+}
+
+# Buffers and clock gates of the trees below the given nets
+proc clock_tree_cells {nets} {
+  set cells {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $cells
+}

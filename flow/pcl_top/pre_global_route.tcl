@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------------
+# pre_global_route.tcl  Routing reserve by layer
+# ------------------------------------------------------------------------
+
+# The column's logic reaches its pins on M2 to M4. Above them only the
+# clock trunks, the hops between partitions and long wires along the
+# column run, with no cell pins to reach, so M5 to M7 keep no reserve. The
+# hops into and out of u_part1 turn round its inner corner, where the
+# gcells straddle the partition's edges and are half blocked; with the
+# platform's quarter kept back on every layer, that corner stayed one to
+# three tracks short on M2 to M4 even after the M7 straps and the column's
+# cells were moved off it. M3, on which the hops climb there, keeps a
+# twentieth, and M2 and M4 a fifth.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.20
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.00
+
+# The tree step's global routes left their overflow markers in the
+# database. They go, so that the check after this step counts only its
+# own routes.
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  if {[$category getName] eq "Global route"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
