@@ -19,4 +19,6 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-20  pcl_top   59281bb     placement     -144.6     -406.9     +9.3      n/a       n/a    3,321 um2   2026-12-20-first-placement.rst
 2026-12-20  pcl_part  577835a     routed        +42.2      0          +13.0     0         0      2,552 um2   2026-12-20-part-routing.rst
 2026-12-20  pcl_part  e0bcb53     sign-off      +49.5      0          +12.7     0         0      2,552 um2   2026-12-20-part-signoff.rst
+2026-12-20  pcl_top   00d5944     routed        +29.2      0          +24.5     0         0      3,225 um2   2026-12-20-top-backend.rst
+2026-12-20  pcl_top   00d5944     sign-off      +41.3      0          +13.4     0         0      3,319 um2   2026-12-20-top-backend.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
