@@ -42,7 +42,7 @@ eqcheck-top: $(TOP_BUILD)/synth.v
 # ------------------------------------------------------------------------
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
-# it; the layout's settings name only options that OpenROAD's takes.
+# it. The layout's settings name only options that OpenROAD's takes.
 TOP_TREE_LIMITS = -max_skew 15
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
