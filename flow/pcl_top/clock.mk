@@ -14,9 +14,9 @@ export HTREE_TAP_NET   = clk_top_tap
 # from the clock pin to the centre is cut into segments of at most
 # HTREE_SEGMENT um and runs HTREE_TRUNK_OFFSET um north of the channel's
 # axis. SLVT buffers keep the 240 ps to the taps at SS.
-export HTREE_TOLERANCE     = 1.0
-export HTREE_SEGMENT       = 150
-export HTREE_TRUNK_OFFSET  = 2.4
+export HTREE_TOLERANCE    = 1.0
+export HTREE_SEGMENT      = 150
+export HTREE_TRUNK_OFFSET = 2.4
 export HTREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export HTREE_LEG_BUFFER   = BUFx24_ASAP7_75t_SL
 

@@ -5,7 +5,8 @@
 source $::env(COMMON_SCRIPTS)/scan_stitch.tcl
 
 # The placer spreads the registers of one clock gate along the data they
-# carry: a result FIFO slot's 164 registers span 300 um of the column.
+# carry, so that a result FIFO slot's 164 registers span 300 um of the
+# column.
 # The tree behind such a gate grew five levels deep and came out 20 to
 # 30 ps uneven, while those of small gates took one level. Each gate with
 # more than limit registers is copied, and every copy clocks a group of

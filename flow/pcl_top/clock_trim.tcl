@@ -74,7 +74,7 @@ proc sinks_below {inst sinks} {
 # fits or nothing gains. The tree is balanced on placement estimates, and
 # its long trunks in the column come out uneven on global routes and more
 # so once extracted. Parasitics need no new estimate while sizes are
-# tried, since only pin loads change; they are estimated again after each
+# tried, since only pin loads change, and are estimated again after each
 # round.
 #   sinks      clock pins whose spread counts
 #   masters    buffer sizes that may be used, smallest first

@@ -48,7 +48,7 @@ if {[llength $partitions] != 4} {
 }
 
 # Column between the west and east partitions, channel between the south
-# and north ones; the H-tree's centre is their crossing
+# and north ones, and the H-tree's centre at their crossing
 set die [$block getDieArea]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -122,9 +122,9 @@ set nets {}
 
 # Trunk along the channel from the pin to the centre, with repeaters at
 # equal spacing. Its last net ends at the centre and feeds the two arms
-# and the top's branch. The trunk runs a few rows off the channel's axis:
-# where it shared a row with the west arm, that arm came out 4 ps slower
-# than the east one.
+# and the top's branch. The trunk runs a few rows off the channel's axis,
+# because where it shared a row with the west arm, that arm came out 4 ps
+# slower than the east one.
 set trunk [expr {$centre_x - $root_x}]
 set trunk_y [expr {$centre_y + $::env(HTREE_TRUNK_OFFSET)}]
 set segments [expr {max(1, int(ceil($trunk / $::env(HTREE_SEGMENT))))}]
@@ -158,7 +158,7 @@ foreach side {west east} sign {-1 1} {
   }
 }
 
-# Top's branch: two stages at the centre, like arm and leg, whose sizes
+# Top's branch, two stages at the centre like arm and leg, whose sizes
 # are matched to the legs once the top's tree hangs on them
 set stage_net [odb::dbNet_create $block clk_top_stage]
 lappend buffers [htree_buffer htree_top_stage [lindex $tap_masters 0] $centre_x $centre_y $centre_net $stage_net]
@@ -179,7 +179,7 @@ foreach iterm $loads {
 # ------------------------------------------------------------------------
 
 # The H-tree nets are clock nets above the leaves, which the router keeps
-# on the clock layers (M6 and M7): M6 runs along the channel and M7 alone
+# on the clock layers, M6 and M7. M6 runs along the channel, and M7 alone
 # is free over the partitions. Timing repair must not size or move the
 # buffers, whose arms are balanced by placement.
 foreach net $nets {
@@ -208,7 +208,7 @@ foreach clock [all_clocks] {
 
 # The nets behind the clock gates get their trees first. The tree builder
 # keeps a gate's tree when it builds the one above, and balances that
-# against the time behind the gate; built together, the registers behind
+# against the time behind the gate. Built together, the registers behind
 # them spread over 290 ps.
 set gated {}
 foreach inst [$block getInsts] {
@@ -222,7 +222,7 @@ foreach inst [$block getInsts] {
 }
 # The tree builder sizes the clock gates along with its buffers. The
 # flow's list of barred cells names them, which it sets again before its
-# tree step; without sizes the split gates stayed ICGx1 and their trees
+# tree step. Without sizes the split gates stayed ICGx1, and their trees
 # spread over 37 ps.
 set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) ICG*]
 

@@ -120,7 +120,7 @@ puts [format "post cts: arms %s west and %s east, partition pins %.1f ps apart" 
 # is shallower than a partition's, it gets delay stages below the tap
 # until the arrival wanted at the tap falls within reach of the pins. The
 # branch's buffers are then sized to hit that arrival, and when the
-# branch is too fast it gets more stages; the tree below moves with the
+# branch is too fast it gets more stages. The tree below moves with the
 # tap.
 
 # New buffer after the driver of a net, taking over the net's loads
@@ -144,7 +144,7 @@ proc insert_stage {net name master} {
 }
 
 # Sizes of the branch's last stage and of the tap for an arrival at the
-# tap; returns how late the tap then comes
+# tap, returning how late the tap then comes
 proc size_branch {stage target} {
   set tap [[ord::get_db_block] findInst htree_top_tap]
   set best ""

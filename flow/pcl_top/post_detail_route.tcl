@@ -28,12 +28,12 @@ write_tap_report [routed_figures] $::env(REPORTS_DIR)/tap_arrival_routed.rpt "Ta
 # Leaf spread
 # ------------------------------------------------------------------------
 
-# The tree was evened out on global routes; extracted, its leaves spread
+# The tree was evened out on global routes. Extracted, its leaves spread
 # about 7 ps wider, mostly from coupling along the column. Its buffers are
 # sized once more on the extracted wires, which stay as they are while
-# sizes are tried: the wires of a resized cell no longer reach its pins
-# and cannot be extracted until routed again. The resized cells alone may
-# move to legal places, and their nets are routed again.
+# sizes are tried, since the wires of a resized cell no longer reach its
+# pins until routed again. The resized cells alone may move to legal
+# places, and their nets are routed again.
 set tree_cells [lmap inst [clock_tree_cells [lmap port [list $::env(HTREE_CLOCK) hclk] {[$block findBTerm $port] getNet}]] \
                   {expr {[string match htree* [$inst getName]] ? [continue] : [$inst getName]}}]
 unset_dont_touch [get_cells $tree_cells]

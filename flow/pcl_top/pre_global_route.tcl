@@ -6,7 +6,7 @@
 # clock trunks, the hops between partitions and long wires along the
 # column run, with no cell pins to reach, so M5 to M7 keep no reserve. The
 # hops into and out of u_part1 turn round its inner corner, where the
-# gcells straddle the partition's edges and are half blocked; with the
+# gcells straddle the partition's edges and are half blocked. With the
 # platform's quarter kept back on every layer, that corner stayed one to
 # three tracks short on M2 to M4 even after the M7 straps and the column's
 # cells were moved off it. M3, on which the hops climb there, keeps a

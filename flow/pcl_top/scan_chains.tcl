@@ -308,7 +308,7 @@ proc remove_idle_buffers {nets} {
 
 # Each chain keeps its flops, its first and its last flop, and its
 # synchronizers in front. Its other flops are ordered by the leaf of the
-# clock tree that clocks them: flops on one leaf follow each other, so
+# clock tree that clocks them. Flops on one leaf follow each other, so
 # that a scan path mostly launches and captures on the same leaf, and the
 # leaves follow each other by location. Stitched by location alone, most
 # scan paths crossed between leaves and needed a hold buffer.

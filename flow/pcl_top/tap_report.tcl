@@ -47,8 +47,8 @@ proc table_value {table x} {
 # Figures
 # ------------------------------------------------------------------------
 
-# Register and SRAM clock pins of the top's own logic on a clock; clock
-# gates are part of the tree and the partitions have their own
+# Register and SRAM clock pins of the top's own logic on a clock. Clock
+# gates are part of the tree, and the partitions have their own.
 proc clock_sinks {partition clock} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
