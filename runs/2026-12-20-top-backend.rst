@@ -148,3 +148,25 @@ script: it must give its instances and nets distinct names, and the reason
 why thirteen of its nets lack parasitics has not been found yet. The top
 then needs another route and another whole run. The utilisation figure (93%) counts the four
 partitions as macros over the core.
+
+Second run
+==========
+
+The H-tree's nets were renamed ``clk_*`` and the top routed again (layout
+of 19:28, scripts as landed at commit 757afd2). Its whole sign-off run
+passed every check that the first could not run, parasitics included, and
+failed only on static IR drop:
+
+::
+
+    fail drop/VDD: 18.603 % (at most 2), 130 mV at u_part0 (130.68, 128.877)
+    fail drop/VSS: 35.77 % (at most 2), 250 mV at u_part0 (130.68, 128.493)
+    setup_slack_ns 0.032176   hold_slack_ns 0.013364   clock_skew_ns 0.025084
+    power_mw 589.88
+
+The flat checks on this layout: SS func setup +33.1 ps, FF func hold
++12.9 ps; insertion 465.0 ps, skew 31.2 ps over all sinks, taps within
+6.7 ps. The 43.6 ps tap spread of the first layout came from the
+misnamed nets. The IR drop comes from single 1.6 um feed points on thin
+M9 straps 100 um apart under four partitions of 137.9 mW each; the bump
+model, the strap widths and possibly the pitch must change.

@@ -13,12 +13,12 @@ partitions, `pcl_part`, each holding 256 rules in eighteen 64x256 SRAMs.
 **Status: not signed off.** The partition is signed off: its whole
 sign-off run gives SIGNOFF PASS. The top level is routed to GDS and flat
 timing across both levels meets at both corners in both modes, but the
-top's whole sign-off run is open and two of the project's own checks miss
-(see below). The RTL is frozen at commit 46c23bf. The figures come from
+top's whole sign-off run fails on IR drop and one of the project's own
+checks misses (see below). The RTL is frozen at commit 46c23bf. The figures come from
 the runs recorded in `runs/`: the partition's layout is built by the
 scripts of commit 577835a (rebuilt byte for byte at c7686c8), and the
-top's by those of commit 00d5944, before three of its clock scripts were
-last changed there (see the top's record).
+top's by those of commit 757afd2, whose later changes to the clock
+scripts were comments only.
 
 ## Targets and results
 
@@ -30,12 +30,12 @@ OCV for setup, and at FF for hold.
 |---|---|---|---|
 | Core clock, setup, partition | 840 ps | +49.5 ps | sign-off of pcl_part |
 | Core clock, hold, partition | 0 | +12.7 ps at FF | sign-off of pcl_part |
-| Core clock, setup / hold, top | 0 | +41.3 ps SS / +13.4 ps FF | sign-off of pcl_top (open) |
-| Flat timing, func, setup / hold | 0 | +43.9 ps SS / +12.0 ps FF | `make check-flat-timing` |
-| Flat timing, shift (100 MHz), setup / hold | 0 | +298.0 ps SS / +16.6 ps FF | `make check-flat-timing` |
-| Insertion, clk pin to every flop and SRAM | 595 ps | 386.0 ps | `make check-clocks` |
-| Skew over every flop and SRAM | 100 ps | 63.0 ps | `make check-clocks` |
-| Arrival at the five taps | within 20 ps | 43.6 ps (missed; 7.5 ps by the flow's tap report) | `make check-clocks` |
+| Core clock, setup / hold, top | 0 | +32.2 ps SS / +13.4 ps FF | sign-off of pcl_top (open) |
+| Flat timing, func, setup / hold | 0 | +33.1 ps SS / +12.9 ps FF | `make check-flat-timing` |
+| Flat timing, shift (100 MHz), setup / hold | 0 | +206.5 ps SS / +19.0 ps FF | `make check-flat-timing` |
+| Insertion, clk pin to every flop and SRAM | 595 ps | 465.0 ps | `make check-clocks` |
+| Skew over every flop and SRAM | 100 ps | 31.2 ps | `make check-clocks` |
+| Arrival at the five taps | within 20 ps | 6.7 ps | `make check-clocks` |
 | Hold buffers, share of cell area | under 10% | 7.6% partition, 1.2% top | `make check-cells-part`, `check-cells-top` |
 | SLVT share of cells | 32% | 5.5% partition, 16.1% top | `make check-cells-part`, `check-cells-top` |
 | Partition outline and utilization | square, 46% | 261.36 um square, 45.8% | sign-off of pcl_part |
@@ -43,7 +43,7 @@ OCV for setup, and at FF for hold.
 | Key hops between partitions (derived bound) | 76 um | 50.3, 78.3 (missed), 50.3 um | `make check-cells-top` |
 | Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met; both rails on M8 and M9 | sign-off, `make check-cells-top` |
 | Static IR drop, partition share | 1% | 0.70% | sign-off of pcl_part |
-| Static IR drop, top share | 2% | not measured: the top's final netlist could not be read | sign-off of pcl_top (open) |
+| Static IR drop, top share | 2% | VSS 35.8%, VDD 18.6% (missed) | sign-off of pcl_top (open) |
 | Throughput | 1 key per cycle | 1.000 | bench, `+test=workload` |
 | Latency, key accepted to result valid | 22 cycles | 19 | bench, `+test=workload` |
 | Cells, partition (synthesized) | 44,000 | 13,376 | sign-off of pcl_part |
@@ -91,16 +91,12 @@ out of the checkout.
 
 Each open item stands in `signoff/pending` with its figure.
 
-- **Top sign-off.** Equivalence, the gate-level runs on the final netlist,
-  structure, crossings, power and IR could not run, because the H-tree
-  script gives a buffer and its output net the same name
-  (`htree_arm_east`), which sign-off's netlist reader refuses. Thirteen
-  H-tree nets also lack parasitics in sign-off's extraction. The top's
-  record waits for a whole run that reads the netlist.
-- **Tap arrival.** The flat clock check reads a spread of 43.6 ps over the
-  five taps against 20 ps; the top's tap arrives about 40 ps after the
-  partitions' pins. The flow's own tap report reads 7.5 ps at the tap
-  buffers. Insertion and skew over the whole block meet.
+- **Top IR drop.** The top's whole run fails only on static IR drop:
+  VSS 35.8% and VDD 18.6% against 2%. The feed points are single 1.6 um
+  boxes on thin M9 straps 100 um apart, and the grid carries four
+  partitions of 137.9 mW each. The bump model, the M8/M9 strap widths and
+  possibly the bump pitch must change. The top's record waits for a
+  passing run.
 - **Key hop.** The routed hop from `u_part1` to `u_part2` reaches 78.3 um
   against the 76 um that the key budgets leave for wire. Flat timing of
   the hop meets.
