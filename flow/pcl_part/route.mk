@@ -13,11 +13,18 @@ export POST_GLOBAL_ROUTE_TCL = $(PART_SCRIPTS)/post_global_route.tcl
 # Detailed route
 # ------------------------------------------------------------------------
 
-# The tree is evened out and hold repaired again on the extracted wires.
-# The skew limit leaves the leaf spread at SS inside its 25 ps share.
-export POST_DETAIL_ROUTE_TCL = $(PART_SCRIPTS)/post_detail_route.tcl
-export CLOCK_SKEW_LIMIT      = 20
-export ROUTED_HOLD_MARGIN    = 8
+# The hook after detailed routing evens out the tree and repairs hold again
+# on the extracted wires, with these limits.
+export CLOCK_SKEW_LIMIT   = 20
+export ROUTED_HOLD_MARGIN = 8
+
+# Leaf buffers are then sized within a window of PART_LEAF_SPREAD (ps)
+# around the mean arrival, which leaves 3 ps of the 25 ps share for the
+# top's reading.
+export PART_LEAF_SPREAD  = 22
+export PART_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                           BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                           BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------
 # Finishing

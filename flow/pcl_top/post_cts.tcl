@@ -39,7 +39,7 @@ write_tap_report $figures $::env(REPORTS_DIR)/tap_arrival_built.rpt "Tap arrival
 # Leaf spread
 # ------------------------------------------------------------------------
 
-source $::env(TOP_SCRIPTS)/clock_trim.tcl
+source $::env(COMMON_SCRIPTS)/clock_trim.tcl
 set sinks [clock_sinks $::env(HTREE_PARTITION) $::env(HTREE_CLOCK)]
 even_clock_leaves $sinks [lmap name $::env(CLOCK_TRIM_BUFFERS) {htree_master $name}] \
   $::env(CLOCK_LEAF_SPREAD) $::env(CLOCK_TRIM_ROUNDS) {estimate_parasitics -global_routing}

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------
 
 source $::env(TOP_SCRIPTS)/tap_report.tcl
-source $::env(TOP_SCRIPTS)/clock_trim.tcl
+source $::env(COMMON_SCRIPTS)/clock_trim.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

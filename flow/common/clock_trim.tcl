@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# clock_trim.tcl  Leaf spread of the top's tree evened out
+# clock_trim.tcl  Leaf spread of a clock tree evened out
 # ------------------------------------------------------------------------
 
 proc sink_arrivals {sinks} {
@@ -71,9 +71,9 @@ proc sinks_below {inst sinks} {
 # Leaves whose sinks stand outside a window of the given width around
 # the mean are resized, or else the buffer above them, each to the size
 # that brings its sinks closest to the window, in rounds until the spread
-# fits or nothing gains. The tree is balanced on placement estimates, and
-# its long trunks in the column come out uneven on global routes and more
-# so once extracted. Parasitics need no new estimate while sizes are
+# fits or nothing gains. A tree is balanced on placement estimates, and its
+# long branches come out uneven on global routes and more so once
+# extracted. Parasitics need no new estimate while sizes are
 # tried, since only pin loads change, and are estimated again after each
 # round.
 #   sinks      clock pins whose spread counts
