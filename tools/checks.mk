@@ -142,7 +142,7 @@ checks:
 # ones gave, and the summary lists them all.
 SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN    = $(CHECKS_BUILD)/signoff
-SIGNOFF_STEPS  = part top signoff-pcl_part signoff-pcl_top $(CHECK_TARGETS) xprop scan-sim-part
+SIGNOFF_STEPS  = part top signoff-pcl_part signoff-pcl_top $(CHECK_TARGETS) xprop scan-sim-part scan-sim-top
 
 signoff-pcl_part signoff-pcl_top:
 	signoff run signoff/$(@:signoff-%=%).toml
@@ -160,7 +160,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step > $$log 2>&1; status=$$?; \
 	  case $$step in \
 	    signoff-*) note=$$(grep -E '^SIGNOFF ' $$log | tail -1); \
-	               if [ "$$note" = "SIGNOFF PASS" ]; then result=PASS; else result=FAIL; fi; \
+	               case "$$note" in "SIGNOFF PASS "*) result=PASS ;; *) result=FAIL ;; esac; \
 	               note=$${note:-exit $$status, no verdict} ;; \
 	    *)         if [ $$status -eq 0 ]; then result=PASS; note=""; else result=FAIL; \
 	                 note=$$(grep -E '^FAIL|\*\*\*|Error' $$log | head -1); fi ;; \

@@ -119,6 +119,29 @@ define ci_checks
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
+# $(call stale_stages,results folder,stage list)
+# Each stage keeps a digest of the scripts that it reads beside its
+# database. When the content of one of them changes, the database goes,
+# so that the stage and all after it run again; dates do not count.
+define stale_stages
+	@for entry in $(2); do \
+	  stage=$${entry%%:*}; \
+	  digest=$$(cat $$(echo $${entry#*:} | tr , ' ') | sha1sum | cut -c1-40); \
+	  if [ -f $(1)/$$stage.odb ] && [ "$$(cat $(1)/$$stage.inputs 2>/dev/null)" != "$$digest" ]; then \
+	    echo "scripts of $$stage changed: $$stage runs again"; rm -f $(1)/$$stage.odb; \
+	  fi; \
+	  mkdir -p $(1); echo $$digest > $(1)/$$stage.inputs; \
+	done
+endef
+
+# $(call copy_if_changed,source,target,first database)
+# A netlist or SDC that is new in content replaces the flow's copy and
+# drops its first database, so that every stage runs again.
+define copy_if_changed
+	@mkdir -p $(dir $(2))
+	@if ! cmp -s $(1) $(2); then echo "$(1) changed"; cp $(1) $(2); rm -f $(3); else touch $(2); fi
+endef
+
 # ------------------------------------------------------------------------
 # pcl_part
 # ------------------------------------------------------------------------
@@ -134,11 +157,14 @@ PART_WORK    = $(abspath $(PART_BUILD))/orfs
 PART_RESULTS = $(PART_WORK)/results/asap7/pcl_part/base
 
 # The flow takes the netlist as it stands: make gets its two synthesis
-# results as old files, so it never runs its own synthesis.
+# results as old files, so it never runs its own synthesis. The repair of
+# the routed layout uses the layout tool's own commands, so its hook stands
+# here and not among the layout's scripts.
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=base \
             OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
             SDC_FILE=$(abspath $(PART_SDC)) PART_BUILD=$(abspath $(PART_BUILD)) \
+            POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/part_post_detail_route.tcl) \
             -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 
 # Scripts read by each stage, with the stage that must run again when one
@@ -150,7 +176,7 @@ PART_STAGES = 2_1_floorplan:flow/pcl_part/config.mk,flow/pcl_part/post_floorplan
               3_6_place_repair_timing:flow/common/dont_use.tcl \
               4_1_cts:flow/pcl_part/clock.mk,flow/pcl_part/wire_rc.tcl,flow/pcl_part/pre_cts.tcl,flow/pcl_part/post_cts.tcl,flow/common/clock_report.tcl \
               5_1_grt:flow/pcl_part/route.mk,flow/pcl_part/pre_global_route.tcl,flow/pcl_part/post_global_route.tcl \
-              5_2_route:flow/pcl_part/post_detail_route.tcl
+              5_2_route:tools/hooks/part_post_detail_route.tcl,flow/common/clock_trim.tcl
 
 .PHONY: synth-part eqcheck-part floorplan-part gpl-part place-part image-part \
         check-floorplan-part ci-part part-stale
@@ -163,27 +189,14 @@ $(PART_BUILD)/synth.v: $(PART_RTL) $(wildcard rtl/*.vh) $(PART_SDC) tools/synth.
 eqcheck-part: $(PART_BUILD)/synth.v
 	$(call equivalence,pcl_part,$(PART_BUILD),$(PART_MACROS),,$(PART_RTL),clk)
 
-# A new netlist or SDC drops the flow's first database, so every stage
-# after it runs again.
 $(PART_RESULTS)/1_2_yosys.v: $(PART_BUILD)/synth.v
-	@mkdir -p $(PART_RESULTS)
-	cp $< $@
-	rm -f $(PART_RESULTS)/1_synth.odb
+	$(call copy_if_changed,$<,$@,$(PART_RESULTS)/1_synth.odb)
 
 $(PART_RESULTS)/1_2_yosys.sdc: $(PART_SDC)
-	@mkdir -p $(PART_RESULTS)
-	cp $< $@
-	rm -f $(PART_RESULTS)/1_synth.odb
+	$(call copy_if_changed,$<,$@,$(PART_RESULTS)/1_synth.odb)
 
 part-stale: $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_2_yosys.sdc
-	@for entry in $(PART_STAGES); do \
-	  stage=$${entry%%:*}; \
-	  for script in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ -f $(PART_RESULTS)/$$stage.odb ] && [ $$script -nt $(PART_RESULTS)/$$stage.odb ]; then \
-	      echo "$$script changed: $$stage runs again"; rm -f $(PART_RESULTS)/$$stage.odb; \
-	    fi; \
-	  done; \
-	done
+	$(call stale_stages,$(PART_RESULTS),$(PART_STAGES))
 
 floorplan-part: part-stale
 	$(PART_FLOW) floorplan

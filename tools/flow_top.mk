@@ -59,30 +59,19 @@ TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tc
              3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl \
              3_5_place_dp:flow/pcl_top/column_logic.tcl \
              3_6_place_repair_timing:flow/common/dont_use.tcl \
-             4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/pcl_top/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
+             4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
              5_1_grt:flow/pcl_top/route.mk,flow/pcl_top/pre_global_route.tcl,flow/pcl_top/post_global_route.tcl \
              5_2_route:flow/pcl_top/post_detail_route.tcl \
              6_1_fill:flow/pcl_top/finish.mk,flow/pcl_top/pre_final_report.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
-	@mkdir -p $(TOP_RESULTS)
-	cp $< $@
-	rm -f $(TOP_RESULTS)/1_synth.odb
+	$(call copy_if_changed,$<,$@,$(TOP_RESULTS)/1_synth.odb)
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
-	@mkdir -p $(TOP_RESULTS)
-	cp $< $@
-	rm -f $(TOP_RESULTS)/1_synth.odb
+	$(call copy_if_changed,$<,$@,$(TOP_RESULTS)/1_synth.odb)
 
 top-stale: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
-	@for entry in $(TOP_STAGES); do \
-	  stage=$${entry%%:*}; \
-	  for script in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ -f $(TOP_RESULTS)/$$stage.odb ] && [ $$script -nt $(TOP_RESULTS)/$$stage.odb ]; then \
-	      echo "$$script changed: $$stage runs again"; rm -f $(TOP_RESULTS)/$$stage.odb; \
-	    fi; \
-	  done; \
-	done
+	$(call stale_stages,$(TOP_RESULTS),$(TOP_STAGES))
 
 floorplan-top: top-stale
 	$(TOP_FLOW) floorplan
@@ -188,7 +177,8 @@ image-routed-top: $(TOP_FINAL).def
 
 # Everything of the top from its RTL, also from an empty build folder, once
 # the partition's layout and views exist
-top: synth-top eqcheck-top place-top check-floorplan-top final-top report-top tap-report-top image-routed-top
+top: synth-top eqcheck-top place-top check-floorplan-top final-top report-top tap-report-top image-routed-top \
+     scan-sim-top
 
 # ------------------------------------------------------------------------
 # Floorplan check
