@@ -23,5 +23,6 @@ lint:
 include tools/sim.mk
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/scan_top.mk
 include tools/checks.mk
 include tools/ci.mk
