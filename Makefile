@@ -13,8 +13,11 @@ all: test
 # RTL lint
 # ------------------------------------------------------------------------
 
+# The top's feed points in its sign-off configuration must match their
+# generator.
 lint:
 	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
+	scripts/bump_sources.py signoff/pcl_top.toml --check
 
 # ------------------------------------------------------------------------
 # Tool commands (simulation, synthesis, layout, equivalence)

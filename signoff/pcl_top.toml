@@ -111,23 +111,97 @@ reason = "AHB-Lite signals that the register block does not need: every access i
 # SRAM figures are the locked ones. Each partition draws the power of its
 # own sign-off run (137.9 mW: its 18 SRAMs at 4 mW each plus the SRAMs'
 # Liberty power, logic and clock) at its M6 supply pins.
-# Feed points stand for the bump array, 100 um apart for each rail, in a
-# checkerboard. They sit on the centres of the top grid's M9 straps
-# (VDD at x = 7.2 + 20 k, VSS at x = 4.0 + 20 k) and move with them.
+# Each bump pad (16 um) feeds its rail where an M9 strap of the rail
+# crosses an M8 strap of the same rail under the pad. Bumps of each rail
+# stand on a 100 um square pitch, VSS 50 um east of VDD.
 [power]
 mode = "func"
+# Feed points, written by scripts/bump_sources.py: begin
 sources.VDD = [
-    ["M9",  47.2,  17.3], ["M9", 147.2,  17.3], ["M9", 247.2,  17.3], ["M9", 347.2,  17.3], ["M9", 447.2,  17.3], ["M9", 547.2,  17.3],
-    ["M9",  47.2, 117.3], ["M9", 147.2, 117.3], ["M9", 247.2, 117.3], ["M9", 347.2, 117.3], ["M9", 447.2, 117.3], ["M9", 547.2, 117.3],
-    ["M9",  47.2, 217.3], ["M9", 147.2, 217.3], ["M9", 247.2, 217.3], ["M9", 347.2, 217.3], ["M9", 447.2, 217.3], ["M9", 547.2, 217.3],
-    ["M9",  47.2, 317.3], ["M9", 147.2, 317.3], ["M9", 247.2, 317.3], ["M9", 347.2, 317.3], ["M9", 447.2, 317.3], ["M9", 547.2, 317.3],
-    ["M9",  47.2, 417.3], ["M9", 147.2, 417.3], ["M9", 247.2, 417.3], ["M9", 347.2, 417.3], ["M9", 447.2, 417.3], ["M9", 547.2, 417.3],
-    ["M9",  47.2, 517.3], ["M9", 147.2, 517.3], ["M9", 247.2, 517.3], ["M9", 347.2, 517.3], ["M9", 447.2, 517.3], ["M9", 547.2, 517.3],
+    ["M9",    4.5,   10.5], ["M9",   10.5,   10.5], ["M9",    4.5,   16.5], ["M9",   10.5,   16.5], ["M9",    4.5,   22.5], ["M9",   10.5,   22.5],
+    ["M9",  100.5,   10.5], ["M9",  106.5,   10.5], ["M9",  112.5,   10.5], ["M9",  100.5,   16.5], ["M9",  106.5,   16.5], ["M9",  112.5,   16.5],
+    ["M9",  100.5,   22.5], ["M9",  106.5,   22.5], ["M9",  112.5,   22.5], ["M9",  202.5,   10.5], ["M9",  208.5,   10.5], ["M9",  202.5,   16.5],
+    ["M9",  208.5,   16.5], ["M9",  202.5,   22.5], ["M9",  208.5,   22.5], ["M9",  298.5,   10.5], ["M9",  304.5,   10.5], ["M9",  310.5,   10.5],
+    ["M9",  298.5,   16.5], ["M9",  304.5,   16.5], ["M9",  310.5,   16.5], ["M9",  298.5,   22.5], ["M9",  304.5,   22.5], ["M9",  310.5,   22.5],
+    ["M9",  400.5,   10.5], ["M9",  406.5,   10.5], ["M9",  412.5,   10.5], ["M9",  400.5,   16.5], ["M9",  406.5,   16.5], ["M9",  412.5,   16.5],
+    ["M9",  400.5,   22.5], ["M9",  406.5,   22.5], ["M9",  412.5,   22.5], ["M9",  502.5,   10.5], ["M9",  508.5,   10.5], ["M9",  502.5,   16.5],
+    ["M9",  508.5,   16.5], ["M9",  502.5,   22.5], ["M9",  508.5,   22.5], ["M9",    4.5,  112.5], ["M9",   10.5,  112.5], ["M9",    4.5,  118.5],
+    ["M9",   10.5,  118.5], ["M9",    4.5,  124.5], ["M9",   10.5,  124.5], ["M9",  100.5,  112.5], ["M9",  106.5,  112.5], ["M9",  112.5,  112.5],
+    ["M9",  100.5,  118.5], ["M9",  106.5,  118.5], ["M9",  112.5,  118.5], ["M9",  100.5,  124.5], ["M9",  106.5,  124.5], ["M9",  112.5,  124.5],
+    ["M9",  202.5,  112.5], ["M9",  208.5,  112.5], ["M9",  202.5,  118.5], ["M9",  208.5,  118.5], ["M9",  202.5,  124.5], ["M9",  208.5,  124.5],
+    ["M9",  298.5,  112.5], ["M9",  304.5,  112.5], ["M9",  310.5,  112.5], ["M9",  298.5,  118.5], ["M9",  304.5,  118.5], ["M9",  310.5,  118.5],
+    ["M9",  298.5,  124.5], ["M9",  304.5,  124.5], ["M9",  310.5,  124.5], ["M9",  400.5,  112.5], ["M9",  406.5,  112.5], ["M9",  412.5,  112.5],
+    ["M9",  400.5,  118.5], ["M9",  406.5,  118.5], ["M9",  412.5,  118.5], ["M9",  400.5,  124.5], ["M9",  406.5,  124.5], ["M9",  412.5,  124.5],
+    ["M9",  502.5,  112.5], ["M9",  508.5,  112.5], ["M9",  502.5,  118.5], ["M9",  508.5,  118.5], ["M9",  502.5,  124.5], ["M9",  508.5,  124.5],
+    ["M9",    4.5,  214.5], ["M9",   10.5,  214.5], ["M9",    4.5,  220.5], ["M9",   10.5,  220.5], ["M9",  100.5,  214.5], ["M9",  106.5,  214.5],
+    ["M9",  112.5,  214.5], ["M9",  100.5,  220.5], ["M9",  106.5,  220.5], ["M9",  112.5,  220.5], ["M9",  202.5,  214.5], ["M9",  208.5,  214.5],
+    ["M9",  202.5,  220.5], ["M9",  208.5,  220.5], ["M9",  298.5,  214.5], ["M9",  304.5,  214.5], ["M9",  310.5,  214.5], ["M9",  298.5,  220.5],
+    ["M9",  304.5,  220.5], ["M9",  310.5,  220.5], ["M9",  400.5,  214.5], ["M9",  406.5,  214.5], ["M9",  412.5,  214.5], ["M9",  400.5,  220.5],
+    ["M9",  406.5,  220.5], ["M9",  412.5,  220.5], ["M9",  502.5,  214.5], ["M9",  508.5,  214.5], ["M9",  502.5,  220.5], ["M9",  508.5,  220.5],
+    ["M9",    4.5,  310.5], ["M9",   10.5,  310.5], ["M9",    4.5,  316.5], ["M9",   10.5,  316.5], ["M9",    4.5,  322.5], ["M9",   10.5,  322.5],
+    ["M9",  100.5,  310.5], ["M9",  106.5,  310.5], ["M9",  112.5,  310.5], ["M9",  100.5,  316.5], ["M9",  106.5,  316.5], ["M9",  112.5,  316.5],
+    ["M9",  100.5,  322.5], ["M9",  106.5,  322.5], ["M9",  112.5,  322.5], ["M9",  202.5,  310.5], ["M9",  208.5,  310.5], ["M9",  202.5,  316.5],
+    ["M9",  208.5,  316.5], ["M9",  202.5,  322.5], ["M9",  208.5,  322.5], ["M9",  298.5,  310.5], ["M9",  304.5,  310.5], ["M9",  310.5,  310.5],
+    ["M9",  298.5,  316.5], ["M9",  304.5,  316.5], ["M9",  310.5,  316.5], ["M9",  298.5,  322.5], ["M9",  304.5,  322.5], ["M9",  310.5,  322.5],
+    ["M9",  400.5,  310.5], ["M9",  406.5,  310.5], ["M9",  412.5,  310.5], ["M9",  400.5,  316.5], ["M9",  406.5,  316.5], ["M9",  412.5,  316.5],
+    ["M9",  400.5,  322.5], ["M9",  406.5,  322.5], ["M9",  412.5,  322.5], ["M9",  502.5,  310.5], ["M9",  508.5,  310.5], ["M9",  502.5,  316.5],
+    ["M9",  508.5,  316.5], ["M9",  502.5,  322.5], ["M9",  508.5,  322.5], ["M9",    4.5,  412.5], ["M9",   10.5,  412.5], ["M9",    4.5,  418.5],
+    ["M9",   10.5,  418.5], ["M9",    4.5,  424.5], ["M9",   10.5,  424.5], ["M9",  100.5,  412.5], ["M9",  106.5,  412.5], ["M9",  112.5,  412.5],
+    ["M9",  100.5,  418.5], ["M9",  106.5,  418.5], ["M9",  112.5,  418.5], ["M9",  100.5,  424.5], ["M9",  106.5,  424.5], ["M9",  112.5,  424.5],
+    ["M9",  202.5,  412.5], ["M9",  208.5,  412.5], ["M9",  202.5,  418.5], ["M9",  208.5,  418.5], ["M9",  202.5,  424.5], ["M9",  208.5,  424.5],
+    ["M9",  298.5,  412.5], ["M9",  304.5,  412.5], ["M9",  310.5,  412.5], ["M9",  298.5,  418.5], ["M9",  304.5,  418.5], ["M9",  310.5,  418.5],
+    ["M9",  298.5,  424.5], ["M9",  304.5,  424.5], ["M9",  310.5,  424.5], ["M9",  400.5,  412.5], ["M9",  406.5,  412.5], ["M9",  412.5,  412.5],
+    ["M9",  400.5,  418.5], ["M9",  406.5,  418.5], ["M9",  412.5,  418.5], ["M9",  400.5,  424.5], ["M9",  406.5,  424.5], ["M9",  412.5,  424.5],
+    ["M9",  502.5,  412.5], ["M9",  508.5,  412.5], ["M9",  502.5,  418.5], ["M9",  508.5,  418.5], ["M9",  502.5,  424.5], ["M9",  508.5,  424.5],
+    ["M9",    4.5,  514.5], ["M9",   10.5,  514.5], ["M9",    4.5,  520.5], ["M9",   10.5,  520.5], ["M9",  100.5,  514.5], ["M9",  106.5,  514.5],
+    ["M9",  112.5,  514.5], ["M9",  100.5,  520.5], ["M9",  106.5,  520.5], ["M9",  112.5,  520.5], ["M9",  202.5,  514.5], ["M9",  208.5,  514.5],
+    ["M9",  202.5,  520.5], ["M9",  208.5,  520.5], ["M9",  298.5,  514.5], ["M9",  304.5,  514.5], ["M9",  310.5,  514.5], ["M9",  298.5,  520.5],
+    ["M9",  304.5,  520.5], ["M9",  310.5,  520.5], ["M9",  400.5,  514.5], ["M9",  406.5,  514.5], ["M9",  412.5,  514.5], ["M9",  400.5,  520.5],
+    ["M9",  406.5,  520.5], ["M9",  412.5,  520.5], ["M9",  502.5,  514.5], ["M9",  508.5,  514.5], ["M9",  502.5,  520.5], ["M9",  508.5,  520.5],
 ]
 sources.VSS = [
-    ["M9", 104.0,  67.3], ["M9", 204.0,  67.3], ["M9", 304.0,  67.3], ["M9", 404.0,  67.3], ["M9", 504.0,  67.3],
-    ["M9", 104.0, 167.3], ["M9", 204.0, 167.3], ["M9", 304.0, 167.3], ["M9", 404.0, 167.3], ["M9", 504.0, 167.3],
-    ["M9", 104.0, 267.3], ["M9", 204.0, 267.3], ["M9", 304.0, 267.3], ["M9", 404.0, 267.3], ["M9", 504.0, 267.3],
-    ["M9", 104.0, 367.3], ["M9", 204.0, 367.3], ["M9", 304.0, 367.3], ["M9", 404.0, 367.3], ["M9", 504.0, 367.3],
-    ["M9", 104.0, 467.3], ["M9", 204.0, 467.3], ["M9", 304.0, 467.3], ["M9", 404.0, 467.3], ["M9", 504.0, 467.3],
+    ["M9",   49.5,   13.5], ["M9",   55.5,   13.5], ["M9",   61.5,   13.5], ["M9",   49.5,   19.5], ["M9",   55.5,   19.5], ["M9",   61.5,   19.5],
+    ["M9",  151.5,   13.5], ["M9",  157.5,   13.5], ["M9",  163.5,   13.5], ["M9",  151.5,   19.5], ["M9",  157.5,   19.5], ["M9",  163.5,   19.5],
+    ["M9",  253.5,   13.5], ["M9",  259.5,   13.5], ["M9",  253.5,   19.5], ["M9",  259.5,   19.5], ["M9",  349.5,   13.5], ["M9",  355.5,   13.5],
+    ["M9",  361.5,   13.5], ["M9",  349.5,   19.5], ["M9",  355.5,   19.5], ["M9",  361.5,   19.5], ["M9",  451.5,   13.5], ["M9",  457.5,   13.5],
+    ["M9",  463.5,   13.5], ["M9",  451.5,   19.5], ["M9",  457.5,   19.5], ["M9",  463.5,   19.5], ["M9",  553.5,   13.5], ["M9",  559.5,   13.5],
+    ["M9",  553.5,   19.5], ["M9",  559.5,   19.5], ["M9",   49.5,  109.5], ["M9",   55.5,  109.5], ["M9",   61.5,  109.5], ["M9",   49.5,  115.5],
+    ["M9",   55.5,  115.5], ["M9",   61.5,  115.5], ["M9",   49.5,  121.5], ["M9",   55.5,  121.5], ["M9",   61.5,  121.5], ["M9",  151.5,  109.5],
+    ["M9",  157.5,  109.5], ["M9",  163.5,  109.5], ["M9",  151.5,  115.5], ["M9",  157.5,  115.5], ["M9",  163.5,  115.5], ["M9",  151.5,  121.5],
+    ["M9",  157.5,  121.5], ["M9",  163.5,  121.5], ["M9",  253.5,  109.5], ["M9",  259.5,  109.5], ["M9",  253.5,  115.5], ["M9",  259.5,  115.5],
+    ["M9",  253.5,  121.5], ["M9",  259.5,  121.5], ["M9",  349.5,  109.5], ["M9",  355.5,  109.5], ["M9",  361.5,  109.5], ["M9",  349.5,  115.5],
+    ["M9",  355.5,  115.5], ["M9",  361.5,  115.5], ["M9",  349.5,  121.5], ["M9",  355.5,  121.5], ["M9",  361.5,  121.5], ["M9",  451.5,  109.5],
+    ["M9",  457.5,  109.5], ["M9",  463.5,  109.5], ["M9",  451.5,  115.5], ["M9",  457.5,  115.5], ["M9",  463.5,  115.5], ["M9",  451.5,  121.5],
+    ["M9",  457.5,  121.5], ["M9",  463.5,  121.5], ["M9",  553.5,  109.5], ["M9",  559.5,  109.5], ["M9",  553.5,  115.5], ["M9",  559.5,  115.5],
+    ["M9",  553.5,  121.5], ["M9",  559.5,  121.5], ["M9",   49.5,  211.5], ["M9",   55.5,  211.5], ["M9",   61.5,  211.5], ["M9",   49.5,  217.5],
+    ["M9",   55.5,  217.5], ["M9",   61.5,  217.5], ["M9",   49.5,  223.5], ["M9",   55.5,  223.5], ["M9",   61.5,  223.5], ["M9",  151.5,  211.5],
+    ["M9",  157.5,  211.5], ["M9",  163.5,  211.5], ["M9",  151.5,  217.5], ["M9",  157.5,  217.5], ["M9",  163.5,  217.5], ["M9",  151.5,  223.5],
+    ["M9",  157.5,  223.5], ["M9",  163.5,  223.5], ["M9",  253.5,  211.5], ["M9",  259.5,  211.5], ["M9",  253.5,  217.5], ["M9",  259.5,  217.5],
+    ["M9",  253.5,  223.5], ["M9",  259.5,  223.5], ["M9",  349.5,  211.5], ["M9",  355.5,  211.5], ["M9",  361.5,  211.5], ["M9",  349.5,  217.5],
+    ["M9",  355.5,  217.5], ["M9",  361.5,  217.5], ["M9",  349.5,  223.5], ["M9",  355.5,  223.5], ["M9",  361.5,  223.5], ["M9",  451.5,  211.5],
+    ["M9",  457.5,  211.5], ["M9",  463.5,  211.5], ["M9",  451.5,  217.5], ["M9",  457.5,  217.5], ["M9",  463.5,  217.5], ["M9",  451.5,  223.5],
+    ["M9",  457.5,  223.5], ["M9",  463.5,  223.5], ["M9",  553.5,  211.5], ["M9",  559.5,  211.5], ["M9",  553.5,  217.5], ["M9",  559.5,  217.5],
+    ["M9",  553.5,  223.5], ["M9",  559.5,  223.5], ["M9",   49.5,  313.5], ["M9",   55.5,  313.5], ["M9",   61.5,  313.5], ["M9",   49.5,  319.5],
+    ["M9",   55.5,  319.5], ["M9",   61.5,  319.5], ["M9",  151.5,  313.5], ["M9",  157.5,  313.5], ["M9",  163.5,  313.5], ["M9",  151.5,  319.5],
+    ["M9",  157.5,  319.5], ["M9",  163.5,  319.5], ["M9",  253.5,  313.5], ["M9",  259.5,  313.5], ["M9",  253.5,  319.5], ["M9",  259.5,  319.5],
+    ["M9",  349.5,  313.5], ["M9",  355.5,  313.5], ["M9",  361.5,  313.5], ["M9",  349.5,  319.5], ["M9",  355.5,  319.5], ["M9",  361.5,  319.5],
+    ["M9",  451.5,  313.5], ["M9",  457.5,  313.5], ["M9",  463.5,  313.5], ["M9",  451.5,  319.5], ["M9",  457.5,  319.5], ["M9",  463.5,  319.5],
+    ["M9",  553.5,  313.5], ["M9",  559.5,  313.5], ["M9",  553.5,  319.5], ["M9",  559.5,  319.5], ["M9",   49.5,  409.5], ["M9",   55.5,  409.5],
+    ["M9",   61.5,  409.5], ["M9",   49.5,  415.5], ["M9",   55.5,  415.5], ["M9",   61.5,  415.5], ["M9",   49.5,  421.5], ["M9",   55.5,  421.5],
+    ["M9",   61.5,  421.5], ["M9",  151.5,  409.5], ["M9",  157.5,  409.5], ["M9",  163.5,  409.5], ["M9",  151.5,  415.5], ["M9",  157.5,  415.5],
+    ["M9",  163.5,  415.5], ["M9",  151.5,  421.5], ["M9",  157.5,  421.5], ["M9",  163.5,  421.5], ["M9",  253.5,  409.5], ["M9",  259.5,  409.5],
+    ["M9",  253.5,  415.5], ["M9",  259.5,  415.5], ["M9",  253.5,  421.5], ["M9",  259.5,  421.5], ["M9",  349.5,  409.5], ["M9",  355.5,  409.5],
+    ["M9",  361.5,  409.5], ["M9",  349.5,  415.5], ["M9",  355.5,  415.5], ["M9",  361.5,  415.5], ["M9",  349.5,  421.5], ["M9",  355.5,  421.5],
+    ["M9",  361.5,  421.5], ["M9",  451.5,  409.5], ["M9",  457.5,  409.5], ["M9",  463.5,  409.5], ["M9",  451.5,  415.5], ["M9",  457.5,  415.5],
+    ["M9",  463.5,  415.5], ["M9",  451.5,  421.5], ["M9",  457.5,  421.5], ["M9",  463.5,  421.5], ["M9",  553.5,  409.5], ["M9",  559.5,  409.5],
+    ["M9",  553.5,  415.5], ["M9",  559.5,  415.5], ["M9",  553.5,  421.5], ["M9",  559.5,  421.5], ["M9",   49.5,  511.5], ["M9",   55.5,  511.5],
+    ["M9",   61.5,  511.5], ["M9",   49.5,  517.5], ["M9",   55.5,  517.5], ["M9",   61.5,  517.5], ["M9",   49.5,  523.5], ["M9",   55.5,  523.5],
+    ["M9",   61.5,  523.5], ["M9",  151.5,  511.5], ["M9",  157.5,  511.5], ["M9",  163.5,  511.5], ["M9",  151.5,  517.5], ["M9",  157.5,  517.5],
+    ["M9",  163.5,  517.5], ["M9",  151.5,  523.5], ["M9",  157.5,  523.5], ["M9",  163.5,  523.5], ["M9",  253.5,  511.5], ["M9",  259.5,  511.5],
+    ["M9",  253.5,  517.5], ["M9",  259.5,  517.5], ["M9",  253.5,  523.5], ["M9",  259.5,  523.5], ["M9",  349.5,  511.5], ["M9",  355.5,  511.5],
+    ["M9",  361.5,  511.5], ["M9",  349.5,  517.5], ["M9",  355.5,  517.5], ["M9",  361.5,  517.5], ["M9",  349.5,  523.5], ["M9",  355.5,  523.5],
+    ["M9",  361.5,  523.5], ["M9",  451.5,  511.5], ["M9",  457.5,  511.5], ["M9",  463.5,  511.5], ["M9",  451.5,  517.5], ["M9",  457.5,  517.5],
+    ["M9",  463.5,  517.5], ["M9",  451.5,  523.5], ["M9",  457.5,  523.5], ["M9",  463.5,  523.5], ["M9",  553.5,  511.5], ["M9",  559.5,  511.5],
+    ["M9",  553.5,  517.5], ["M9",  559.5,  517.5], ["M9",  553.5,  523.5], ["M9",  559.5,  523.5],
 ]
+# Feed points, written by scripts/bump_sources.py: end
