@@ -74,10 +74,22 @@ place_pin -pin_name clk -layer M6 -location [list [expr {$clock_x / double($dbu)
 
 # Key in and key out at the north-east corner
 # Each key hop between neighbouring partitions runs through this corner, so
-# both key buses stay within FP_KEY_CORNER of it.
-set_io_pin_constraint -pin_names [port_names kin_*] \
+# both key buses stay within FP_KEY_CORNER of it. The two buses stand in
+# opposite bit order, so that a bit whose kout pin lies far from the corner
+# has its kin pin near it. Every copy faces the crossing with this corner,
+# so each hop then has about the same length for every bit; in the same
+# order the last bits travelled both spans and one hop reached 78 um.
+proc key_order {prefix} {
+  set names [list ${prefix}_valid]
+  set width [llength [port_names ${prefix}_key*]]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "${prefix}_key\[$bit\]"
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [lreverse [key_order kin]] -group -order \
   -region "right:[expr {$die_h - $corner + 0.5}]-[expr {$die_h - 0.5}]"
-set_io_pin_constraint -pin_names [port_names kout_*] \
+set_io_pin_constraint -pin_names [key_order kout] -group -order \
   -region "top:[expr {$die_w - $corner + 0.5}]-[expr {$die_w - 0.5}]"
 
 # Other interfaces on the east edge
