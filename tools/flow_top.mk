@@ -175,10 +175,33 @@ image-routed-top: $(TOP_FINAL).def
 	convert $(TOP_BUILD)/routed.png -resize 800x800 -colors 64 doc/images/pcl_top_routed.png
 	@ls -l doc/images/pcl_top_routed.png
 
+# Abstract and timing views of the block for the chip, each corner in a run
+# of its own, with the partition's view of the same corner and from
+# constraints without driving cells
+TOP_VIEW_SDC = $(TOP_BUILD)/pcl_top_views.sdc
+
+# $(call top_view,corner name,kit corner,lef)
+define top_view
+	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_VIEW_SDC) \
+	  LIBS="$(call kit_libs,$(2)) $(abspath $(PART_ABSTRACT))/pcl_part_$(1).lib $(TOP_SRAM_LIBS)" \
+	  LIBRARY=pcl_top_$(1) LIB=$(TOP_BUILD)/pcl_top_$(1).lib LEF=$(3) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_views.tcl > $(TOP_BUILD)/views_$(1).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/views_$(1).log; exit 1; }
+endef
+
+.PHONY: views-top
+views-top: THREADS = 4
+views-top: $(TOP_FINAL).odb
+	scripts/view_sdc.sh $(TOP_SDC) $(TOP_VIEW_SDC)
+	$(call top_view,slow,SS,$(TOP_BUILD)/pcl_top.lef)
+	$(call top_view,typical,TT,)
+	$(call top_view,fast,FF,)
+	@ls -l $(TOP_BUILD)/pcl_top.lef $(TOP_BUILD)/pcl_top_*.lib
+
 # Everything of the top from its RTL, also from an empty build folder, once
 # the partition's layout and views exist
 top: synth-top eqcheck-top place-top check-floorplan-top final-top report-top tap-report-top image-routed-top \
-     scan-sim-top
+     views-top scan-sim-top
 
 # ------------------------------------------------------------------------
 # Floorplan check
