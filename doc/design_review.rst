@@ -12,8 +12,9 @@ Sanicle-PCL Design Review
 The plan was reviewed before design work, with only the requirements and
 the plan as input. Concrete cases were worked through it, and each fault is
 reported with the case that shows it (R1 to R14). A second reading of the
-fixed plan found four more (C1 to C4). Every fix is now
-part of the specification. The table lists each finding with the test or run
+fixed plan found four more (C1 to C4). The plan changes that the layout
+runs called for were read the same way, against the failing run (L1 and
+L2). Every fix is now part of the specification. The table lists each finding with the test or run
 that covers it. Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -187,3 +188,28 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
        accepted after ``BUSY`` reads 0 see the new contents. The bubble is
        stated as the ordering point.
      - ``+test=busy``, ``+test=traffic``
+   * - L1
+     - The top's first whole sign-off run read a static drop of 35.8% on VSS
+       and 18.6% on VDD. Each bump fed one 1.6 um box on a 1.6 um M9 strap,
+       16 um from the nearest M8 crossing, and the 44 mA of one VSS bump
+       crossed 4 ohm of strap. The plan's staggered array also left VSS 25
+       bumps against 36 for VDD (3.6% in a trial with the new grid).
+     - serious
+     - Bumps are 16 um pads that feed their rail at every M8 and M9 crossing
+       of that rail under the pad, and VSS stands 50 um east of VDD, so both
+       rails keep the 100 um pitch with 36 bumps. M8 and M9 carry 1.8 um
+       straps on a 6 um pitch, and the top's SRAMs get their own M5 to M7
+       grid. R14's 100 um pitch stands.
+     - IR analysis
+   * - L2
+     - With ``kin_*`` and ``kout_*`` in the same bit order from the corner,
+       the last bits crossed both pin spans, so the routed hop from
+       ``u_part1`` to ``u_part2`` reached 78.3 um against the 76 um that the
+       key budgets leave for wire.
+     - minor
+     - The two buses stand in opposite bit order, so that every bit of a hop
+       has the same pin offsets (18.6 um against up to 25.9). The hop then
+       routed to 77.1 um, still 1.1 um over, because the buses into and out
+       of ``u_part1`` cross at its inner corner and the router takes the
+       outer bits down the channel. This stays open.
+     - cell checks of the top

@@ -631,8 +631,11 @@ cross the outer column on M5 and M6.
 The partition's pins are on the two edges that face the centre of the block
 in every instance. ``kin_*`` is on the east edge and ``kout_*`` on the north
 edge, both within about 15 um of the north-east corner, so that every key hop
-runs through the crossing of the channel and the column. The other signal
-pins are on the east edge. The ``clk`` pin and the supply pins are on M6.
+runs through the crossing of the channel and the column. The two buses stand
+in opposite bit order from the corner (``kout_valid`` farthest, ``kin_valid``
+nearest), so that the pins of one bit are the same distance apart across
+every hop. The other signal pins are on the east edge. The ``clk`` pin and
+the supply pins are on M6.
 
 11.2 Top
 --------
@@ -680,10 +683,16 @@ power only.
 
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top has straps on M7, M8 and M9 and feeds each partition's M6
-pins through M7, leaving tracks for the four clock legs. Power enters at
-feed points on M9 on a 100 um pitch for each rail, which stand for the chip's
-bump array above the block and are stated in the integration notes. At a
-140 um pitch the top's drop would reach about 2% (estimate), its whole share.
+pins through M7, leaving tracks for the four clock legs. M8 and M9 carry
+1.8 um straps of each rail on a 6 um pitch, near the deck's 2 um width limit,
+because M9 is thin (0.4 ohm a square) and each bump feeds about 23 mA. Each
+top SRAM has a grid of its own on M5 to M7 that meets the M8 straps.
+
+Power enters from the chip's bump array above the block. Each rail has
+bumps on a 100 um square pitch, VSS 50 um east of VDD, 36 of each. A bump
+is a 16 um pad that feeds its rail wherever an M9 strap of that rail crosses
+an M8 strap of the same rail under the pad. The integration notes give the
+positions. With one point per bump on a 1.6 um strap the drop was 36%.
 
 The static drops of the two levels add, so the limit of 3% per rail is
 shared out as this table gives. The IR analysis uses 4 mW for each
@@ -693,7 +702,7 @@ shared out as this table gives. The IR analysis uses 4 mW for each
 Level      Share    Sources               Load
 =========  =======  ====================  ==================================================================
 Partition  1%       its M6 supply pins    18 x 4 = 72 mW of SRAM, and its logic and clock power
-Top        2%       M9 feed points        its own SRAMs (4 x 3 + 2 = 14 mW) and logic, and at each
+Top        2%       bump pads on M9       its own SRAMs (4 x 3 + 2 = 14 mW) and logic, and at each
                                           partition's M6 supply pins 72 mW of SRAM and that partition's
                                           measured logic and clock power
 =========  =======  ====================  ==================================================================

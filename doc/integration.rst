@@ -1,0 +1,92 @@
+.. ------------------------------------------------------------------------
+.. integration.rst  Notes for placing pcl_top in the chip
+.. ------------------------------------------------------------------------
+
+===============================
+Sanicle-PCL Integration Notes
+===============================
+
+1 Block
+=======
+
+Each ingress pipeline holds one ``pcl_top``, a hard block of 562.68 um by
+534.60 um in ASAP7. It contains four copies of the hardened partition
+``pcl_part`` and the top's own logic and SRAMs. The ports and their timing
+are given in the Interface document, sections 1 and 5.
+
+2 Views
+=======
+
+The Makefile builds every view from the repository, as this table gives.
+The timing views hold the block's own clock insertion in every arc and no
+driving cell at its ports, so the chip's timer counts its own drivers once.
+Each corner's view is written in a run with that corner alone.
+
+=====================  =================================================  =============
+View                   File                                               Target
+=====================  =================================================  =============
+Layout                 ``build/pcl_top/final.gds``                        ``make top``
+Abstract               ``build/pcl_top/pcl_top.lef``                      ``make top``
+Timing, SS, TT and FF  ``build/pcl_top/pcl_top_{slow,typical,fast}.lib``  ``make top``
+Netlist                ``build/pcl_top/final.v``                          ``make top``
+Parasitics             ``build/pcl_top/final.spef``                       ``make top``
+Constraints by mode    ``constraints/pcl_top.sdc``                        none
+Partition views        ``build/pcl_part/``, the same names                ``make part``
+=====================  =================================================  =============
+
+The SRAMs have typical timing views only, which the constraints derate by
+10%, and no layout. They stay black boxes in the GDS.
+
+3 Pins and layers
+=================
+
+Signal pins are on M4 and M6 along the west and east edges and on M5 and M7
+along the north and south edges. The block routes signals on M1 to M7. M8
+and M9 carry only the power grid, and the supply pins ``VDD`` and ``VSS`` are
+the M9 straps. The chip must not route signals over the block on M8 or M9.
+
+4 Power
+=======
+
+The grid is fed from the chip's bump array above the block. Each rail has
+bumps on a 100 um square pitch, 36 for each rail, as this table gives.
+Positions are bump centres from the block's lower left corner.
+
+=====  ======================  =====================  ==========
+Rail   First bump (um)         Pitch, x and y (um)    Array
+=====  ======================  =====================  ==========
+VDD    (6.34, 17.30)           100                    6 x 6
+VSS    (56.34, 17.30)          100                    6 x 6
+=====  ======================  =====================  ==========
+
+Each bump is taken as a 16 um pad that reaches its rail wherever an M9 strap
+of that rail crosses an M8 strap of the same rail under the pad. The M8 and
+M9 straps are 1.8 um wide on a 6 um pitch, VSS centred at 1.5 + 6 *k* um and
+VDD at 4.5 + 6 *k* um. The static drop limit of 3% per rail is shared out
+as 1% inside each partition and 2% at the top. A coarser array or a bump
+that reaches fewer straps needs the top's analysis again.
+
+5 Clocks and resets
+===================
+
+``clk`` (840 ps) enters at the middle of the west edge and ``hclk`` (2 ns) at
+the south edge. Both are free running. ``rst_n`` and ``hresetn`` are
+synchronized inside the block on both edges, so they may change at any
+time. The sections on reset in the Specification give what each does.
+
+6 Scan
+======
+
+The block has eleven scan chains, each from ``scan_in[n]`` to
+``scan_out[n]``, shifted with ``scan_en`` high at up to 100 MHz. Every link
+inverts, because the kit's scan flop drives only QN, so a chain of odd
+length returns its input inverted. The lengths in this table are those of
+the stitching reports of the current layout.
+
+==========  ======  ===========================  ======
+Chains      Clock   Flops                        Length
+==========  ======  ===========================  ======
+0 to 7      clk     ``u_part0`` to ``u_part3``   1,386 and 1,387 in turn
+8, 9        clk     top                          2,591 and 2,587
+10          hclk    top                          327
+==========  ======  ===========================  ======
