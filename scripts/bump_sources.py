@@ -19,12 +19,15 @@ import sys
 DIE_WIDTH  = 562.68
 DIE_HEIGHT = 534.6
 
-# Bump array: each rail on a 100 um square pitch, VSS 50 um east of VDD
-BUMP_PITCH = 100.0
-PAD_SIDE   = 16.0
-COLUMNS    = 6
-ROWS       = 6
-RAIL_SHIFT = {"VDD": 0.0, "VSS": 50.0}
+# Bump array: columns 100 um apart, two of them over the partitions'
+# centre lines, and rows 25 um apart with the rails in turn, so that each
+# rail has a bump every 50 um along a column
+PARTITION_SIDE = 261.36
+COLUMN_PITCH   = 100.0
+ROW_PITCH      = 25.0
+PAD_SIDE       = 16.0
+COLUMNS        = 6
+ROWS           = 21
 
 # M8 and M9 straps of the top's grid: first centre of each rail, pitch
 STRAP_PITCH = 6.0
@@ -44,12 +47,11 @@ def strap_centres(rail, length):
 
 
 def bump_centres(rail):
-    span_x = (2 * COLUMNS - 1) * BUMP_PITCH / 2
-    span_y = (ROWS - 1) * BUMP_PITCH
-    first_x = (DIE_WIDTH - span_x) / 2 + RAIL_SHIFT[rail]
-    first_y = (DIE_HEIGHT - span_y) / 2
-    return [(first_x + column * BUMP_PITCH, first_y + row * BUMP_PITCH)
-            for row in range(ROWS) for column in range(COLUMNS)]
+    first_x = PARTITION_SIDE / 2 - COLUMN_PITCH
+    first_y = (DIE_HEIGHT - (ROWS - 1) * ROW_PITCH) / 2
+    first_row = 0 if rail == "VDD" else 1
+    return [(first_x + column * COLUMN_PITCH, first_y + row * ROW_PITCH)
+            for row in range(first_row, ROWS, 2) for column in range(COLUMNS)]
 
 
 def feed_points(rail):
