@@ -685,14 +685,24 @@ Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top has straps on M7, M8 and M9 and feeds each partition's M6
 pins through M7, leaving tracks for the four clock legs. M8 and M9 carry
 1.8 um straps of each rail on a 6 um pitch, near the deck's 2 um width limit,
-because M9 is thin (0.4 ohm a square) and each bump feeds about 23 mA. Each
-top SRAM has a grid of its own on M5 to M7 that meets the M8 straps.
+because M9 is thin (0.4 ohm a square). Each top SRAM has a grid of its own
+on M5 to M7 that meets the M8 straps.
 
-Power enters from the chip's bump array above the block. Each rail has
-bumps on a 100 um square pitch, VSS 50 um east of VDD, 36 of each. A bump
-is a 16 um pad that feeds its rail wherever an M9 strap of that rail crosses
-an M8 strap of the same rail under the pad. The integration notes give the
-positions. With one point per bump on a 1.6 um strap the drop was 36%.
+The top's IR analysis draws each partition's power at the middle of each of
+its M6 supply straps, a line down the partition's centre. The M7 straps
+over a partition therefore have a pair of their own on that line, with the
+others at a twenty-fifth of the side, and the bump columns stand over the
+two lines.
+
+Power enters from the chip's bump array above the block. Bump columns
+stand 100 um apart, two of them over the partitions' centre lines, and rows
+25 um apart with the rails in turn, so that each rail has a bump every
+50 um along a column (66 for VDD and 60 for VSS). A bump is a 16 um pad
+that feeds its rail wherever an M9 strap of that rail crosses an M8 strap
+of the same rail under the pad. The integration notes give the positions.
+The plan's 100 um square pitch for each rail gave 2.2% on VSS even with
+columns over the partitions' lines, and one point per bump on a 1.6 um
+strap gave 36%.
 
 The static drops of the two levels add, so the limit of 3% per rail is
 shared out as this table gives. The IR analysis uses 4 mW for each
