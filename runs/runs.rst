@@ -21,4 +21,7 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-20  pcl_part  e0bcb53     sign-off      +49.5      0          +12.7     0         0      2,552 um2   2026-12-20-part-signoff.rst
 2026-12-20  pcl_top   00d5944     routed        +29.2      0          +24.5     0         0      3,225 um2   2026-12-20-top-backend.rst
 2026-12-20  pcl_top   00d5944     sign-off      +41.3      0          +13.4     0         0      3,319 um2   2026-12-20-top-backend.rst
+2026-12-20  pcl_part  621a4dd     sign-off      +40.5      0          +12.6     0         0      2,552 um2   2026-12-20-top-power.rst
+2026-12-20  pcl_top   7d8bb48     sign-off      +20.2      0          +11.4     0         0      3,302 um2   2026-12-20-top-power.rst
+2026-12-20  pcl_top   f84edcb     sign-off      +29.8      0          +11.8     0         0      3,312 um2   2026-12-20-top-power.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
