@@ -95,7 +95,10 @@ Each open item stands in `signoff/pending` with its figure.
   stand in opposite bit order, which brought the pins of every bit to the
   same distance apart (58.6 um at most, from 65.9), but the buses into and
   out of `u_part1` cross at its inner corner, and the router takes the
-  outer bits down the channel. Flat timing of the hop meets.
+  outer bits down the channel. Flat timing of the hop meets. Every
+  partition's east edge faces the column, so both key buses on that edge,
+  bit by bit in turn, would keep every hop in the column and out of the
+  channel; that change to review row R7 has not been made.
 - **Estimates.** The SRAMs have the kit's single typical-only views
   (derated 10%) and no layout, so their timing, power and IR drop are
   estimates, and DRC and LVS treat them as black boxes. Sign-off's IR
