@@ -76,6 +76,14 @@ inner corner and the router takes the outer bits down the channel. That
 miss stays open. Spreading the key pins over 12 um instead of 15 changed
 the clock tree's root, which the partition's clock script then refused.
 
+A trial build outside the repository put both key buses on the
+partition's east edge, bit by bit in turn within 22 um of the corner, so
+that every hop runs in the column. The routed hops came to 72.0, 40.9 and
+68.0 um, all inside the bound, and the top's global route had no overflow,
+but one logic cell of the top strayed into a channel, the partition's
+pin-side check still expects ``kout_*`` on the north edge, and neither
+level was signed off with it. It was not landed.
+
 The partition's routed repair hook moved to ``tools/`` and gained the
 shared leaf trimming. Its leaf spread at SS was 24.4 ps as routed and
 17.2 ps after the repair (sign-off's skew 16.3 ps, against 29.7 ps before),

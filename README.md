@@ -98,7 +98,8 @@ Each open item stands in `signoff/pending` with its figure.
   outer bits down the channel. Flat timing of the hop meets. Every
   partition's east edge faces the column, so both key buses on that edge,
   bit by bit in turn, would keep every hop in the column and out of the
-  channel; that change to review row R7 has not been made.
+  channel. A trial build of that change routed the hops at 72.0, 40.9 and
+  68.0 um, but it was not signed off and is not landed.
 - **Estimates.** The SRAMs have the kit's single typical-only views
   (derated 10%) and no layout, so their timing, power and IR drop are
   estimates, and DRC and LVS treat them as black boxes. Sign-off's IR
