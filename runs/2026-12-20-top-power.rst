@@ -131,3 +131,27 @@ The stock markers of the top rose from 294,079 in 13 rules to 614,683 in
 15. The V7 rule that wants each via as wide as its M8 (334,001) grew with
 the denser M8 straps; GATE.S.1 (11) and GATE.ACTIVE.S.4 (1) are new and lie
 in standard cells. The deck judged 616 of 3,078 windows.
+
+6 Whole run
+===========
+
+``make signoff`` ran on a clean clone of commit 207e593. It rebuilt both
+levels from their RTL and gave this summary, in which the sign-off lines
+and the key hop match the runs above. The lock check needs the
+specification's folder beside the checkout and had nothing to compare in
+the clone.
+
+::
+
+    checkout             PASS        0s  commit 207e593, 0 files differ from it
+    part                 PASS      174s
+    top                  PASS      221s
+    signoff-pcl_part     PASS      745s  SIGNOFF PASS pcl_part: 27 passed; not applicable: lock, ...
+    signoff-pcl_top      PASS     2148s  SIGNOFF PASS pcl_top: 29 passed; not applicable: lock, ...
+    check-flat-timing    PASS      176s
+    check-clocks         PASS        1s
+    check-cells-part     PASS        4s
+    check-cells-top      FAIL        5s  FAIL key hop u_part1 to u_part2: ... routed wire up to 77.5 um
+    xprop                PASS        0s
+    scan-sim-part        PASS        1s
+    scan-sim-top         PASS        2s

@@ -14,10 +14,12 @@ partitions, `pcl_part`, each holding 256 rules in eighteen 64x256 SRAMs.
 sign-off runs, and flat timing across both levels meets at both corners in
 both modes, but one of the project's own checks misses: the routed key hop
 from `u_part1` to `u_part2` is 77.5 um against a derived bound of 76 um
-(see below). The RTL is frozen at commit 46c23bf. The figures come from
-the runs recorded in `runs/`: the partition's layout is built by the
-scripts of commit 621a4dd and the top's by those of commit f84edcb; later
-commits change documents and records only.
+(see below). `make signoff`, run whole from a clean clone, shows the same:
+both levels pass and only that check fails. The RTL is frozen at commit
+46c23bf. The figures come from the runs recorded in `runs/`: the
+partition's layout is built by the scripts of commit 621a4dd and the top's
+by those of commit f84edcb; later commits change documents and records
+only.
 
 ## Targets and results
 
@@ -109,9 +111,11 @@ Each open item stands in `signoff/pending` with its figure.
   top's netlist, whose clock gates the tree builder split, so `make top`
   proves only the synthesized top equal to its RTL; sign-off's own
   equivalence check of the top passes.
-- **Not run.** `make signoff` (every level from a clean checkout) has not
-  been run whole; each level's sign-off run above used a layout built by
-  `make part` and `make top` in a build folder that held earlier stages.
+- **Whole run.** `make signoff` was run whole on a clean clone of commit
+  207e593 (63 minutes): both levels were rebuilt from RTL and gave
+  SIGNOFF PASS, and every step passed but `check-cells-top`, on the key
+  hop (77.5 um, the same figure as above). The later commits change
+  documents and records only.
 
 What is closed: the specification, interface, integration notes and
 review table; the reference model, RTL and both benches (mutants and
