@@ -107,10 +107,10 @@ Each open item stands in `signoff/pending` with its figure.
   estimates, and DRC and LVS treat them as black boxes. Sign-off's IR
   analysis draws each partition's power along its centre line; the top's
   grid and bump array are laid out for that (see the integration notes).
-- **Equivalence of the routed top.** eqcheck gave no answer on the routed
-  top's netlist, whose clock gates the tree builder split, so `make top`
-  proves only the synthesized top equal to its RTL; sign-off's own
-  equivalence check of the top passes.
+- **Equivalence of the routed top.** The equivalence checker gave no
+  answer on the routed top's netlist, whose clock gates the tree builder
+  split, so `make top` proves only the synthesized top equal to its RTL;
+  sign-off's own equivalence check of the top passes.
 - **Whole run.** `make signoff` was run whole on a clean clone of commit
   207e593 (63 minutes): both levels were rebuilt from RTL and gave
   SIGNOFF PASS, and every step passed but `check-cells-top`, on the key
