@@ -80,7 +80,9 @@ A trial build outside the repository put both key buses on the
 partition's east edge, bit by bit in turn within 22 um of the corner, so
 that every hop runs in the column. The routed hops came to 72.0, 40.9 and
 68.0 um, all inside the bound, and the top's global route had no overflow,
-but one logic cell of the top strayed into a channel, the partition's
+but one logic cell of the top strayed into a channel (moved 0.4 um west
+of the column by the legalization at the global-route stage, after which
+the flow does not bring logic back to the column), the partition's
 pin-side check still expects ``kout_*`` on the north edge, and neither
 level was signed off with it. It was not landed.
 

@@ -111,6 +111,11 @@ Each open item stands in `signoff/pending` with its figure.
   answer on the routed top's netlist, whose clock gates the tree builder
   split, so `make top` proves only the synthesized top equal to its RTL;
   sign-off's own equivalence check of the top passes.
+- **Column rule after global routing.** The top brings logic that
+  settles in a channel back to the column after each placement step, but
+  not after the legalization at the global-route stage. The signed-off
+  layout has no logic in a channel; a trial layout had one cell 0.4 um
+  over the edge, which the cell checks caught.
 - **Whole run.** `make signoff` was run whole on a clean clone of commit
   207e593 (63 minutes): both levels were rebuilt from RTL and gave
   SIGNOFF PASS, and every step passed but `check-cells-top`, on the key
