@@ -90,7 +90,8 @@ out of the checkout.
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure.
+The key hop, the one missed check, stands in `signoff/pending` with its
+figure. The other items are limits of the estimates and of the flow.
 
 - **Key hop.** The routed hop from `u_part1` to `u_part2` reaches 77.5 um
   against the 76 um that the key budgets leave for wire. The key buses now
