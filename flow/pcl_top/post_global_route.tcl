@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# post_global_route.tcl  Overflow check after global routing
+# post_global_route.tcl  Column rule and overflow check after global routing
 # ------------------------------------------------------------------------
 
 # Overflow markers of the last global route
@@ -12,6 +12,15 @@ proc route_markers {} {
   }
   return $count
 }
+
+# Logic back into the column
+# Legalization after the repairs of this step may again settle a logic
+# cell in a channel. Such cells go back into the column, and the nets of
+# every cell that moved are routed again.
+global_route -start_incremental
+source $::env(TOP_SCRIPTS)/column_logic.tcl
+global_route -end_incremental -congestion_report_file $::global_route_congestion_report
+write_guides $::env(RESULTS_DIR)/route.guide
 
 # Detailed routing must not start on an overflow
 set overflow [route_markers]
