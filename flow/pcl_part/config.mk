@@ -66,7 +66,10 @@ export FP_PIN_KEEPOUT  = 6
 # overflowed at those edges. Each gap gives about 180 horizontal tracks on
 # M2 and M4 across the column.
 export FP_SRAM_GAP     = 3.84
-export FP_KEY_CORNER   = 15
+
+# Both key buses stand within this distance of the north-east corner: 109
+# pins one M4 or M5 track apart take 5.2 um of their edge.
+export FP_KEY_CORNER   = 8
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(PART_SCRIPTS)/post_floorplan.tcl

@@ -79,6 +79,10 @@ place_pin -pin_name clk -layer M6 -location [list [expr {$clock_x / double($dbu)
 # has its kin pin near it. Every copy faces the crossing with this corner,
 # so each hop then has about the same length for every bit; in the same
 # order the last bits travelled both spans and one hop reached 78 um.
+# Pins stand one routing track apart, so that each bus spans about 5 um of
+# its edge: at two tracks (10.5 um a bus) the hop across the column routed
+# to 77.5 um, and at one track to 62.9 um, with the pins of a bit up to
+# 49.7 um apart instead of 58.6.
 proc key_order {prefix} {
   set names [list ${prefix}_valid]
   set width [llength [port_names ${prefix}_key*]]
@@ -98,7 +102,7 @@ set_io_pin_constraint -pin_names [port_names gen*] -region "right:[expr {$east_t
 set others [concat [port_names wr_*] [port_names hit_*] [port_names rst_n] [port_names scan_*]]
 set_io_pin_constraint -pin_names $others -region "right:2-[expr {$east_top - 8.5}]"
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 1 -min_distance_in_tracks
 
 # Fixed pins
 # The flow's own pin placement runs after this step and moves every pin
