@@ -55,13 +55,14 @@ define synthesize
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(2)/synth.log
 endef
 
-# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs]])
+# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs[,variable]]])
 # The netlist is synthesis's, with its stages as hints, unless another one is
 # given. eqcheck refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. A netlist
 # with scan chains is compared in functional mode: the scan enable is held
 # low, and the scan outputs, which the RTL ties low, are taken off the
-# reference and turned into wires in a copy of the netlist.
+# reference and turned into wires in a copy of the netlist. The variable
+# named last holds further lines of the job, each in quotes.
 define equivalence
 	rm -rf $(2)/$(or $(8),eqcheck)
 	mkdir -p $(2)/$(or $(8),eqcheck)/in
@@ -85,6 +86,7 @@ define equivalence
 	  echo "clock: [$(call yaml_list,$(6))]"; \
 	  $(if $(word 2,$(6)),echo "control_rule: off";) \
 	  $(if $(9),echo "constants: {$(9): 0}";) \
+	  $(if $(11),printf '%s\n' $($(11));) \
 	  $(if $(7),,echo "hints: ['in/stages']";) \
 	  echo "report_json: report.json"; \
 	  echo "threads: $(THREADS)"; \

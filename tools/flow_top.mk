@@ -20,7 +20,8 @@ TOP_FAST_MACROS = $(abspath $(PART_ABSTRACT))/pcl_part_fast.lib $(TOP_SRAM_LIBS)
 
 # The top runs beside the partition's flow, so it keeps to four threads.
 TOP_TARGETS = synth-top eqcheck-top floorplan-top place-top image-top $(TOP_BUILD)/synth.v \
-              cts-top grt-top route-top final-top report-top tap-report-top image-routed-top top
+              cts-top grt-top route-top final-top report-top tap-report-top image-routed-top \
+              eqcheck-final-top top
 $(TOP_TARGETS): THREADS = 4
 
 # ------------------------------------------------------------------------
@@ -136,7 +137,7 @@ TOP_REPORTS  = $(TOP_WORK)/reports/asap7/pcl_top/base
 TOP_FINAL    = $(TOP_BUILD)/final
 TOP_PART_LIB = $(abspath $(PART_ABSTRACT))/pcl_part_slow.lib
 
-.PHONY: final-top report-top tap-report-top image-routed-top top
+.PHONY: final-top report-top tap-report-top image-routed-top eqcheck-final-top top
 
 # Fill, extraction and the GDS, with each partition's layout merged in
 final-top: top-stale
@@ -198,10 +199,22 @@ views-top: $(TOP_FINAL).odb
 	$(call top_view,fast,FF,)
 	@ls -l $(TOP_BUILD)/pcl_top.lef $(TOP_BUILD)/pcl_top_*.lib
 
+# Equivalence of the routed top and its RTL, register by register. The
+# tree builder splits clock gates into copies, a scan flop holds the
+# complement of its register (SDFHx1 has only QN), and the resets are
+# synchronized, so the job names the resets and allows cloned gates, gates
+# taken as enables and complemented partners; clocks then have to reach the
+# registers through buffers and clock gates alone.
+TOP_FINAL_EQUIVALENCE = 'reset: {rst_n: 0, hresetn: 0}' 'reset_cycles: 6' 'registers: paired' \
+                        'polarity: either' 'controls: plain' 'cloned_gates: allow' 'clock_gates: as_enables'
+
+eqcheck-final-top: $(TOP_FINAL).v
+	$(call equivalence,pcl_top,$(TOP_BUILD),$(TOP_MACROS),pcl_part,$(TOP_RTL),clk hclk,$(TOP_FINAL).v,eqcheck_final,scan_en,scan_out,TOP_FINAL_EQUIVALENCE)
+
 # Everything of the top from its RTL, also from an empty build folder, once
 # the partition's layout and views exist
 top: synth-top eqcheck-top place-top check-floorplan-top final-top report-top tap-report-top image-routed-top \
-     views-top scan-sim-top
+     views-top scan-sim-top eqcheck-final-top
 
 # ------------------------------------------------------------------------
 # Floorplan check
