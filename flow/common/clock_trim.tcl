@@ -79,8 +79,15 @@ proc sinks_below {inst sinks} {
 #   sinks      clock pins whose spread counts
 #   masters    buffer sizes that may be used, smallest first
 #   estimate   command that brings the parasitics up to date
+#   each       1: a resized buffer also changes the load on the buffer
+#              above it, and so the arrival at its siblings, so each
+#              change is kept only if the sinks of the whole tree then
+#              stand less far outside the window and their spread does not
+#              grow, and is taken back at once otherwise. 0: the changes
+#              of a round are made together, and the round is taken back
+#              if the spread grows.
 # Returns the buffers that were resized.
-proc even_clock_leaves {sinks masters limit rounds estimate} {
+proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
   set members [dict create]
   set leaves [dict create]
   foreach iterm $sinks {
@@ -98,9 +105,11 @@ proc even_clock_leaves {sinks masters limit rounds estimate} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set low  [expr {$mean - $limit / 2.0}]
     set high [expr {$mean + $limit / 2.0}]
+    set total [window_excess $times $low $high]
     set touched {}
     set undo {}
     set changes 0
+    set refused 0
     dict for {leaf group} $leaves {
       set before [window_excess [sink_arrivals $group] $low $high]
       if {$before <= 0} {
@@ -130,21 +139,37 @@ proc even_clock_leaves {sinks masters limit rounds estimate} {
         }
       }
       lassign $best after inst master
-      if {$inst ne ""} {
-        lappend undo $inst [$inst getMaster]
-        $inst swapMaster $master
-        lappend touched $inst
-        lappend resized $inst
-        incr changes
+      if {$inst eq ""} {
+        continue
       }
+      set original [$inst getMaster]
+      $inst swapMaster $master
+      if {$each} {
+        set trial [sink_arrivals $sinks]
+        set trial_total [window_excess $trial $low $high]
+        if {$trial_total >= $total - 0.1 || [spread_of $trial] > $spread + 0.1} {
+          $inst swapMaster $original
+          incr refused
+          continue
+        }
+        set times $trial
+        set total $trial_total
+        set spread [spread_of $trial]
+      }
+      lappend undo $inst $original
+      lappend touched $inst
+      lappend resized $inst
+      incr changes
     }
     if {$changes == 0} {
       break
     }
+    set previous $spread
     {*}$estimate
     set times [sink_arrivals $sinks]
-    puts [format "clock trim: round %d, %d buffers resized, spread %.1f to %.1f" $round $changes $spread [spread_of $times]]
-    if {[spread_of $times] > $spread + 0.5} {
+    puts [format "clock trim: round %d, %d buffers resized, %d changes refused, spread %.1f to %.1f" \
+      $round $changes $refused $previous [spread_of $times]]
+    if {!$each && [spread_of $times] > $spread + 0.5} {
       foreach {inst master} $undo {
         $inst swapMaster $master
       }

@@ -22,6 +22,7 @@ export ROUTED_HOLD_MARGIN = 8
 # around the mean arrival, which leaves 3 ps of the 25 ps share for the
 # top's reading.
 export PART_LEAF_SPREAD  = 22
+export PART_TRIM_ROUNDS  = 8
 export PART_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                            BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                            BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
