@@ -27,7 +27,7 @@ source $::env(COMMON_SCRIPTS)/clock_trim.tcl
 set block [ord::get_db_block]
 lassign [register_clock_pins] flops macros
 set masters [lmap name $::env(PART_TRIM_BUFFERS) {[ord::get_db] findMaster $name}]
-set resized [even_clock_leaves [concat $flops $macros] $masters $::env(PART_LEAF_SPREAD) 4 list]
+set resized [even_clock_leaves [concat $flops $macros] $masters $::env(PART_LEAF_SPREAD) $::env(PART_TRIM_ROUNDS) list 1]
 if {[llength $resized]} {
   set locked {}
   foreach inst [$block getInsts] {
