@@ -229,7 +229,7 @@ foreach {pattern side} {
   hit_*   east
   rst_n   east
   scan_*  east
-  kout_*  north
+  kout_*  east
 } {
   check "pins $pattern on the $side edge" {
     set misses {}

@@ -67,9 +67,9 @@ export FP_PIN_KEEPOUT  = 6
 # M2 and M4 across the column.
 export FP_SRAM_GAP     = 3.84
 
-# Both key buses stand within this distance of the north-east corner: 109
-# pins one M4 or M5 track apart take 5.2 um of their edge.
-export FP_KEY_CORNER   = 8
+# Both key buses stand within this distance of the north-east corner, on
+# the east edge: 218 pins one M4 track apart take 10.5 um of it.
+export FP_KEY_CORNER   = 12
 
 export PRE_FLOORPLAN_TCL   = $(COMMON_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(PART_SCRIPTS)/post_floorplan.tcl

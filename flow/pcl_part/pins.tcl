@@ -72,29 +72,28 @@ set clock_x [lindex [lsort -real -index 1 [lmap x [$grid getGridX] \
 place_pin -pin_name clk -layer M6 -location [list [expr {$clock_x / double($dbu)}] [expr {$best / double($dbu)}]] \
   -pin_size {0.48 0.16}
 
-# Key in and key out at the north-east corner
-# Each key hop between neighbouring partitions runs through this corner, so
-# both key buses stay within FP_KEY_CORNER of it. The two buses stand in
-# opposite bit order, so that a bit whose kout pin lies far from the corner
-# has its kin pin near it. Every copy faces the crossing with this corner,
-# so each hop then has about the same length for every bit; in the same
-# order the last bits travelled both spans and one hop reached 78 um.
-# Pins stand one routing track apart, so that each bus spans about 5 um of
-# its edge: at two tracks (10.5 um a bus) the hop across the column routed
-# to 77.5 um, and at one track to 62.9 um, with the pins of a bit up to
-# 49.7 um apart instead of 58.6.
-proc key_order {prefix} {
-  set names [list ${prefix}_valid]
-  set width [llength [port_names ${prefix}_key*]]
+# Key in and key out on the east edge, at the north-east corner
+# Every copy faces the column with its east edge and the channel with its
+# north edge, and each key hop runs through the crossing of the two. Both
+# key buses stand on the east edge within FP_KEY_CORNER of the corner, bit
+# by bit in turn from the corner (kin_valid, kout_valid, kin_key[0],
+# kout_key[0], ...), one routing track apart. Each hop then runs in the
+# column: across the channel between the copies of a row's ends, and across
+# the column between u_part1 and u_part2, and no key bus turns into the
+# channel at u_part1's inner corner. With kout_* on the north edge, the
+# buses into and out of u_part1 both crossed the column's edge inside the
+# channel beside that corner, where global routing overflowed there by one
+# track in one of two layouts and the hop to u_part2 routed to 77.5 um.
+proc key_pairs {} {
+  set names [list kin_valid kout_valid]
+  set width [llength [port_names kin_key*]]
   for {set bit 0} {$bit < $width} {incr bit} {
-    lappend names "${prefix}_key\[$bit\]"
+    lappend names "kin_key\[$bit\]" "kout_key\[$bit\]"
   }
   return $names
 }
-set_io_pin_constraint -pin_names [lreverse [key_order kin]] -group -order \
+set_io_pin_constraint -pin_names [lreverse [key_pairs]] -group -order \
   -region "right:[expr {$die_h - $corner + 0.5}]-[expr {$die_h - 0.5}]"
-set_io_pin_constraint -pin_names [key_order kout] -group -order \
-  -region "top:[expr {$die_w - $corner + 0.5}]-[expr {$die_w - 0.5}]"
 
 # Other interfaces on the east edge
 set east_top [expr {$die_h - $corner - 0.5}]

@@ -11,7 +11,9 @@
 # three tracks short on M2 to M4 even after the M7 straps and the column's
 # cells were moved off it. With a twentieth kept on M3 and a fifth on M2
 # and M4 it was still one track short in two of three layouts, so M3, on
-# which the hops climb there, keeps nothing, and M2 and M4 keep 15%.
+# which the hops climb there, keeps nothing, and M2 and M4 keep 15%. Both
+# key buses now stand on the partitions' east edges and no longer turn at
+# that corner; the reserves stay as they were, and were not tried again.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.15
 set_global_routing_layer_adjustment M3 0.00
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.00

@@ -228,7 +228,7 @@ if {$level eq "part"} {
       hit_*  east
       rst_n  east
       scan_* east
-      kout_* north
+      kout_* east
       clk    inside-M6
     }
   }
@@ -457,7 +457,11 @@ proc centre {iterm} {
 # 10 fF load that the partition is timed with and the 5% derate, that
 # wire is 76 um long.
 set hop_limit 76.0
-set planned {26 54 26}
+
+# Planned pin distances: up the column across the 11.9 um channel with up
+# to 10.5 um of key pins on each side, and straight across the 40 um
+# column between u_part1 and u_part2
+set planned {34 40 34}
 
 foreach from [lrange $partitions 0 end-1] to [lrange $partitions 1 end] expected $planned {
   check "key hop [$from getName] to [$to getName]" {
