@@ -35,9 +35,12 @@ SDFHx1 hold                                 -2      -1
 ==========================================  ======  ======
 
 Wire figures are the platform's average signal values, 32 ohm/um and
-0.173 fF/um. The longest hop between partitions is 54 um (east edge to
-north edge across the column), 9.3 fF with an RC delay of 8 ps. Late
-delays carry the 5% derate (x 1.05) and early ones x 0.95.
+0.173 fF/um. The longest hop between partitions was planned at 54 um (east
+edge to north edge across the column), 9.3 fF with an RC delay of 8 ps,
+and the budgets below keep that figure. With both key buses on the east
+edge (specification, section 11.1) the pins of a hop stand at most about
+40 um apart. Late delays carry the 5% derate (x 1.05) and early ones x
+0.95.
 
 2 Clock budgets
 ===============

@@ -95,7 +95,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - moderate
      - ``kin_*`` on the east edge and ``kout_*`` on the north edge, both near
        the corner that faces the centre, giving hops of about 26, 54 and
-       26 um.
+       26 um. Replaced by L2: both buses on the east edge at that corner.
      - floorplan check
    * - R8
      - After ``rst_n`` alone the key-bit selection returned to its default, so
@@ -208,14 +208,19 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
        so it is replaced.
      - IR analysis
    * - L2
-     - With ``kin_*`` and ``kout_*`` in the same bit order from the corner,
-       the last bits crossed both pin spans, so the routed hop from
-       ``u_part1`` to ``u_part2`` reached 78.3 um against the 76 um that the
-       key budgets leave for wire.
+     - With ``kin_*`` on the east edge and ``kout_*`` on the north edge, the
+       buses into and out of ``u_part1`` both crossed the column's edge
+       inside the channel beside its inner corner, where the gcells are
+       half blocked. The routed hop from ``u_part1`` to ``u_part2`` reached
+       78.3 um against the 76 um that the key budgets leave for wire, 77.5 um
+       with the two buses in opposite bit order, and 62.9 um with the pins
+       one track apart, but the global route of another layout with those
+       pins overflowed by one track at that corner.
      - minor
-     - The two buses stand in opposite bit order, so that every bit of a hop
-       has the same pin offsets (18.6 um against up to 25.9). The hop then
-       routed to 77.1 um, still 1.1 um over, because the buses into and out
-       of ``u_part1`` cross at its inner corner and the router takes the
-       outer bits down the channel. This stays open.
+     - The plan's single key-out edge was rejected (R7) for a hop along the
+       channel, but each copy's east edge faces the column, and both buses
+       on it at the corner keep every hop in the column. ``kin_*`` and
+       ``kout_*`` stand on the east edge within 12 um of the north-east
+       corner, bit by bit in turn and one routing track apart. The hops
+       routed to 49.6, 41.0 and 46.7 um, with no overflow.
      - cell checks of the top

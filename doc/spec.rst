@@ -85,7 +85,7 @@ document.
 Interface                  Ports                                               Edge (own frame)
 =========================  ==================================================  ====================
 Key in                     ``kin_valid``, ``kin_key``                          east, near the NE corner
-Key out                    ``kout_valid``, ``kout_key``                        north, near the NE corner
+Key out                    ``kout_valid``, ``kout_key``                        east, near the NE corner
 Group enables              ``gen[7:0]``                                        east
 Table write                ``wr_en``, ``wr_mem``, ``wr_addr``, ``wr_data``     east
 Hits                       ``hit_valid``, ``hit_count``, ``hit_more``,         east
@@ -628,14 +628,14 @@ about 130 um (estimate). The channel nearer the top's column holds the final
 AND, the match register and the encoder chain. Signals from the east edge
 cross the outer column on M5 and M6.
 
-The partition's pins are on the two edges that face the centre of the block
-in every instance. ``kin_*`` is on the east edge and ``kout_*`` on the north
-edge, both within about 15 um of the north-east corner, so that every key hop
-runs through the crossing of the channel and the column. The two buses stand
-in opposite bit order from the corner (``kout_valid`` farthest, ``kin_valid``
-nearest), so that the pins of one bit are the same distance apart across
-every hop. The other signal pins are on the east edge. The ``clk`` pin and
-the supply pins are on M6.
+The partition's signal pins are all on its east edge, which faces the
+column in every instance. ``kin_*`` and ``kout_*`` stand within 12 um of
+the north-east corner, which faces the crossing of the channel and the
+column, bit by bit in turn from the corner (``kin_valid``, ``kout_valid``,
+``kin_key[0]``, ``kout_key[0]`` and so on) and one routing track apart, so
+that the pins of one bit are the same distance apart across every hop and
+every hop runs in the column. The ``clk`` pin and the supply pins are on
+M6.
 
 11.2 Top
 --------
@@ -646,12 +646,12 @@ south rows. The key passes the partitions in the order of this table, and
 each instance is mirrored so that its pin edges face the centre.
 
 ===========  ============  ===========  ==========================================
-Instance     Position      Orientation  Key hop into it (estimate)
+Instance     Position      Orientation  Key hop into it, pins apart at most
 ===========  ============  ===========  ==========================================
 ``u_part0``  south-west    R0           from the input stage in the column
-``u_part1``  north-west    MX           across the channel, about 26 um
-``u_part2``  north-east    R180         across the column, about 54 um
-``u_part3``  south-east    MY           across the channel, about 26 um
+``u_part1``  north-west    MX           up the column across the channel, 34 um
+``u_part2``  north-east    R180         across the column, 40 um
+``u_part3``  south-east    MY           down the column across the channel, 34 um
 ===========  ============  ===========  ==========================================
 
 The column holds the key input stage and the group-select table at

@@ -24,4 +24,8 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-20  pcl_part  621a4dd     sign-off      +40.5      0          +12.6     0         0      2,552 um2   2026-12-20-top-power.rst
 2026-12-20  pcl_top   7d8bb48     sign-off      +20.2      0          +11.4     0         0      3,302 um2   2026-12-20-top-power.rst
 2026-12-20  pcl_top   f84edcb     sign-off      +29.8      0          +11.8     0         0      3,312 um2   2026-12-20-top-power.rst
+2026-12-21  pcl_part  9d7c8e4     sign-off      +49.1      0          +12.6     0         0      2,547 um2   2026-12-21-key-pins.rst
+2026-12-21  pcl_top   9d7c8e4     sign-off      +28.4      0          +11.0     0         0      3,334 um2   2026-12-21-key-pins.rst
+2026-12-21  pcl_part  e56345d     sign-off      +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-key-pins.rst
+2026-12-21  pcl_top   e56345d     sign-off      +29.0      0          +8.6      0         0      3,313 um2   2026-12-21-key-pins.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================

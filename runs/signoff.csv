@@ -1,30 +1,30 @@
 name,figure,value
 pcl_part,bench_latency_cycles,19
 pcl_part,bench_lookups_per_cycle,1
-pcl_part,cell_area_um2,2552.11
+pcl_part,cell_area_um2,2495.67
 pcl_part,core_area_um2,67184.6
 pcl_part,die_area_um2,68309
 pcl_part,excepted_endpoints,0
 pcl_part,exceptions,2
-pcl_part,hold_slack_ns,0.012635
+pcl_part,hold_slack_ns,0.012447
 pcl_part,period_ns,0.84
-pcl_part,power_mw,137.864
-pcl_part,setup_slack_ns,0.040525
+pcl_part,power_mw,137.727
+pcl_part,setup_slack_ns,0.0526
 pcl_part,synth_cells,13376
 pcl_part,timed_endpoints,20962
-pcl_part,wire_length_um,803378
+pcl_part,wire_length_um,804947
 pcl_top,bench_latency_cycles,19
 pcl_top,bench_lookups_per_cycle,1
-pcl_top,cell_area_um2,3311.63
+pcl_top,cell_area_um2,3313.25
 pcl_top,core_area_um2,300809
 pcl_top,die_area_um2,300809
 pcl_top,excepted_endpoints,1116
 pcl_top,exceptions,10
-pcl_top,hold_slack_ns,0.011787
+pcl_top,hold_slack_ns,0.008558
 pcl_top,max_delays_ns,0.84
 pcl_top,period_ns,0.84
-pcl_top,power_mw,589.929
-pcl_top,setup_slack_ns,0.029769
-pcl_top,synth_cells,11508
+pcl_top,power_mw,589.331
+pcl_top,setup_slack_ns,0.028993
+pcl_top,synth_cells,11534
 pcl_top,timed_endpoints,26668
-pcl_top,wire_length_um,385571
+pcl_top,wire_length_um,380317
