@@ -148,3 +148,28 @@ spread as the flow reports it (late arrivals at SS with derates over its
 clock skew figure of the partition reads 25.5 ps, as in run T1; the two
 are not the same measure, and the flat skew across both levels is 34.5 ps
 against the 100 ps limit.
+
+6 Whole run
+===========
+
+``make signoff`` ran on a clean clone of commit 1d50852 (63 minutes). It
+rebuilt both levels from their RTL, and its figures equal run D's. The
+record check compared each level's figures with ``runs/signoff.csv`` and
+passed; the lock check needs the specification's folder beside the
+checkout and had nothing to compare in the clone.
+
+::
+
+    checkout             PASS        0s  commit 1d50852, 0 files differ from it
+    part                 PASS      178s
+    top                  PASS      231s
+    signoff-pcl_part     PASS      745s  SIGNOFF PASS pcl_part: 27 passed; not applicable: lock, frozen, ...
+    signoff-pcl_top      PASS     1997s  SIGNOFF PASS pcl_top: 29 passed; not applicable: lock, frozen, ...
+    check-flat-timing    PASS      173s
+    check-clocks         PASS        1s
+    check-cells-part     PASS        3s
+    check-cells-top      PASS        4s
+    xprop                PASS        0s
+    scan-sim-part        PASS        1s
+    scan-sim-top         PASS        2s
+    signoff: every level passed the sign-off command and the project's checks

@@ -10,13 +10,14 @@ partitions, `pcl_part`, each holding 256 rules in eighteen 64x256 SRAMs.
 
 ![Routed partition, 261 um square, eighteen SRAMs in two facing pairs](doc/images/pcl_part_routed.png)
 
-**Status: both levels give SIGNOFF PASS at the layout of commit e56345d,
-and every one of the project's own checks passes; the whole `make signoff`
-from a clean clone has not yet been run on it.** Flat timing across both
-levels meets at both corners in both modes. The RTL is frozen at commit
-46c23bf. The figures come from the runs recorded in `runs/`: both levels'
-layouts are built by the scripts of commit e56345d; later commits change
-documents and records only.
+**Status: signed off.** Both levels give SIGNOFF PASS in their whole
+sign-off runs, flat timing across both levels meets at both corners in
+both modes, and every one of the project's own checks passes. `make
+signoff`, run whole from a clean clone of commit 1d50852, rebuilt both
+levels from RTL and passed every step with the same figures (see Whole
+run below). The RTL is frozen at commit 46c23bf. The figures come from the
+runs recorded in `runs/`: both levels' layouts are built by the scripts of
+commit e56345d; later commits change documents and records only.
 
 ## Targets and results
 
@@ -105,9 +106,12 @@ estimates and of the flow.
   and nothing on M3, settings made when the key buses turned at
   `u_part1`'s inner corner. The buses no longer do, and the settings were
   not tried again.
-- **Whole run.** `make signoff` was last run whole on a clean clone of
-  commit 207e593, before the key pins moved; it has not yet been run on
-  the present layout.
+- **Whole run.** `make signoff` ran whole on a clean clone of commit
+  1d50852 in 63 minutes: both levels gave SIGNOFF PASS, with the record
+  check comparing their figures to `runs/signoff.csv`, and every step of
+  the project's own checks passed. The lock check needs the
+  specification's folder beside the checkout and had nothing to compare
+  in the clone.
 
 What is closed: the specification, interface, integration notes and
 review table; the reference model, RTL and both benches (mutants and
