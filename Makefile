@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 BUILD   ?= build
 THREADS ?= 8
 
-.PHONY: all test lint
+.PHONY: all test lint test-checks
 all: test
 
 # ------------------------------------------------------------------------
@@ -18,6 +18,11 @@ all: test
 lint:
 	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
 	scripts/bump_sources.py signoff/pcl_top.toml --check
+
+# The report scripts of the project's own checks, on made-up good and bad
+# figures: each bad set must give its miss.
+test-checks:
+	python3 scripts/checks/test_reports.py
 
 # ------------------------------------------------------------------------
 # Tool commands (simulation, synthesis, layout, equivalence)

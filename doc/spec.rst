@@ -550,6 +550,11 @@ The top's tree is tuned to the mean of the partitions' trees within 10 ps.
 The window of 260 to 290 ps in the insertion budget bounds only its
 insertion.
 
+The project's clock check holds the first three shares on flat timing,
+each tree measured from its own tap: the spread of the five taps, each
+tree's leaf spread, and the top's mean insertion below its tap against
+the mean of the partitions'. The OCV share is not measured apart.
+
 10.5 Hold
 ---------
 

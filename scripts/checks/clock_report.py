@@ -3,6 +3,11 @@
 # clock_report.py  Insertion, skew and tap arrival on flat timing
 # ------------------------------------------------------------------------
 
+# Judges the limits of insertion and skew and three shares of the skew
+# budget: the spread of the taps, each tree's leaf spread, and the top's
+# tree against the mean of the partitions' trees, each tree measured from
+# its tap.
+
 import argparse
 import pathlib
 import statistics
@@ -11,6 +16,9 @@ import sys
 INSERTION_PS = 595.0
 SKEW_PS = 100.0
 TAP_SPREAD_PS = 20.0
+# Shares of the skew budget (specification, Clocks, Skew)
+LEAF_SPREAD_PS = 25.0
+TREE_MEAN_PS = 10.0
 
 
 def main():
@@ -54,6 +62,8 @@ def main():
     levels = args.partitions.split() + ["top"]
     header = f"{'Level':<8} {'Flops':>6} {'SRAMs':>6} {'Min':>8} {'Mean':>8} {'Max':>8} {'Spread':>8}"
     lines += [header, "-" * len(header)]
+    means = {}
+    spreads = {}
     for level in levels + ["all"]:
         group = [sink for sink in sinks if level in ("all", sink[0])]
         if not group:
@@ -61,6 +71,12 @@ def main():
             misses.append(f"insertion: no clock sink found under {level}")
             continue
         times = [sink[2] for sink in group]
+        if level != "all":
+            means[level] = statistics.mean(times)
+            spreads[level] = max(times) - min(times)
+            if spreads[level] > LEAF_SPREAD_PS:
+                misses.append(f"leaf spread of {level}'s tree {spreads[level]:.1f} ps, "
+                              f"share {LEAF_SPREAD_PS:.0f} ps")
         flops = sum(1 for sink in group if sink[1] == "flop")
         srams = len(group) - flops
         lines.append(f"{level:<8} {flops:>6} {srams:>6} {min(times):>8.1f} {statistics.mean(times):>8.1f} "
@@ -105,12 +121,33 @@ def main():
     else:
         tap_spread = None
 
+    # Each tree's mean insertion below its tap; the top's against the
+    # partitions' mean
+    trees = {level: means[level] - taps[level] for level in levels if level in means and level in taps}
+    part_trees = [trees[level] for level in levels[:-1] if level in trees]
+    tree_offset = None
+    if "top" in trees and part_trees:
+        lines += [f"{'Tree':<8} {'Mean below tap':>15}", "-" * 24]
+        lines += [f"{level:<8} {value:>15.1f}" for level, value in trees.items()]
+        tree_offset = trees["top"] - statistics.mean(part_trees)
+        lines += [f"Top's tree against the partitions' mean: {tree_offset:+.1f} ps", ""]
+        if abs(tree_offset) > TREE_MEAN_PS:
+            misses.append(f"top's tree {tree_offset:+.1f} ps from the partitions' mean tree, "
+                          f"share {TREE_MEAN_PS:.0f} ps")
+    else:
+        misses.append("tree means: the top's tap or no partition's tap was found")
+
     summary = []
     if insertion is not None:
         summary.append(f"insertion {insertion:.1f} ps (limit {INSERTION_PS:.0f})")
         summary.append(f"skew {skew:.1f} ps (limit {SKEW_PS:.0f})")
     if tap_spread is not None:
         summary.append(f"tap spread {tap_spread:.1f} ps over {len(taps)} taps (limit {TAP_SPREAD_PS:.0f})")
+    if spreads:
+        worst = max(spreads, key=spreads.get)
+        summary.append(f"leaf spread {spreads[worst]:.1f} ps at {worst} (share {LEAF_SPREAD_PS:.0f})")
+    if tree_offset is not None:
+        summary.append(f"top's tree {tree_offset:+.1f} ps from the partitions' mean (share {TREE_MEAN_PS:.0f})")
     lines.append("Figures: " + ", ".join(summary))
     verdicts = [f"FAIL clocks {miss}" for miss in misses] or ["PASS clocks: " + ", ".join(summary)]
     lines += verdicts

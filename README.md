@@ -35,6 +35,8 @@ OCV for setup, and at FF for hold.
 | Insertion, clk pin to every flop and SRAM | 595 ps | 460.2 ps | `make check-clocks` |
 | Skew over every flop and SRAM | 100 ps | 34.5 ps | `make check-clocks` |
 | Arrival at the five taps | within 20 ps | 9.2 ps | `make check-clocks` |
+| Leaf spread in each tree (share of the skew) | 25 ps | 22.6 ps worst, 21.1 ps top | `make check-clocks`, flat timing of the whole run |
+| Top's tree against the partitions' mean (share) | 10 ps | -5.2 ps | `make check-clocks`, flat timing of the whole run |
 | Hold buffers, share of cell area | under 10% | 7.3% partition, 0.7% top | `make check-cells-part`, `check-cells-top` |
 | SLVT share of cells | 32% | 6.6% partition, 19.9% top | `make check-cells-part`, `check-cells-top` |
 | Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | sign-off of pcl_part |
@@ -77,7 +79,7 @@ The test command is `make test`, which CI runs. Other targets:
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, the four-state run, the bench in the four-state simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement with its CI checks and equivalence, the floorplan check and the early sign-off runs of both levels |
+| `make test` | lint, the report scripts on good and bad figures (`make test-checks`), the four-state run, the bench in the four-state simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement with its CI checks and equivalence, the floorplan check and the early sign-off runs of both levels |
 | `make sim`, `make sim-verilator`, `make sim-part`, `make xprop` | the twelve bench runs in each simulator, the partition bench, the four-state run |
 | `make part`, `make top` | each level from synthesis to its final layout, its LEF and Liberty views, its scan shift simulation and the equivalence of its routed netlist with its RTL |
 | `make checks` | flat timing, the clock report and the cell checks |
@@ -97,11 +99,14 @@ estimates and of the flow.
   analysis draws each partition's power along its centre line; the top's
   grid and bump array are laid out for that (see the integration notes).
 - **Partition clock skew.** Sign-off's clock skew figure of the
-  partition reads 25.5 ps; the flow's own report of the leaf spread
-  (late arrivals at SS with derates, over all 2,791 clock pins) reads
-  20.7 ps against the 25 ps share, and the flat skew across both levels
-  is 34.5 ps against 100 ps. The two figures are not the same measure,
-  and the project has no check of its own on sign-off's.
+  partition reads 25.5 ps, above the 25 ps leaf-spread share; sign-off
+  gives that figure no limit. The specification measures skew on flat
+  timing at SS with derates (specification, Clocking, Skew), and on that
+  measure `make check-clocks` holds each tree's leaf spread to its
+  share: 22.6 ps at worst in the partitions, 21.1 ps in the top. The
+  flow's own report of the partition alone reads 20.7 ps. The measures
+  are not the same, and the project has no check of its own on
+  sign-off's.
 - **Routing reserves at the top.** Global routing keeps 15% of M2 and M4
   and nothing on M3, settings made when the key buses turned at
   `u_part1`'s inner corner. The buses no longer do, and the settings were
