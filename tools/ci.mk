@@ -40,5 +40,5 @@ ci-early-top: synth-top
 	signoff run signoff/pcl_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top-early
 
 test:
-	scripts/run_steps.sh lint xprop sim ci-function-part ci-function-top \
+	scripts/run_steps.sh lint test-checks xprop sim ci-function-part ci-function-top \
 	  ci-flow-part ci-floorplan-part ci-early-part ci-early-top
