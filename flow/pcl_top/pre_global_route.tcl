@@ -13,7 +13,10 @@
 # and M4 it was still one track short in two of three layouts, so M3, on
 # which the hops climb there, keeps nothing, and M2 and M4 keep 15%. Both
 # key buses now stand on the partitions' east edges and no longer turn at
-# that corner; the reserves stay as they were, and were not tried again.
+# that corner. Tried again so, with 15% on M3 as well, or with the
+# platform's quarter on M2 to M4, the gcell at x and y 261.06 to 261.63 um,
+# which the key hop from u_part0 to u_part1 crosses, was still one track
+# short after the column's logic step. The reserves stand.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.15
 set_global_routing_layer_adjustment M3 0.00
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.00

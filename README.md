@@ -109,8 +109,10 @@ estimates and of the flow.
   sign-off's.
 - **Routing reserves at the top.** Global routing keeps 15% of M2 and M4
   and nothing on M3, settings made when the key buses turned at
-  `u_part1`'s inner corner. The buses no longer do, and the settings were
-  not tried again.
+  `u_part1`'s inner corner. Tried again with the buses on the east edges
+  (runs/2026-12-21-reserves.rst), 15% on M3 as well, or the platform's
+  quarter on M2 to M4, still left one gcell edge one track short where
+  the key hop from `u_part0` to `u_part1` crosses, so the settings stand.
 - **Whole run.** `make signoff` ran whole on a clean clone of commit
   1d50852 in 63 minutes: both levels gave SIGNOFF PASS, with the record
   check comparing their figures to `runs/signoff.csv`, and every step of
