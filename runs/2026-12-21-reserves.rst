@@ -76,10 +76,22 @@ failed), as it should.
 lets nothing stand open. It ran in the clean clone of commit 1d50852
 that holds the whole run's build.
 
-pcl_part, 27 checks passed::
+pcl_part, 27 checks passed (about 13 minutes)::
 
     SIGNOFF PASS pcl_part: 27 passed; not applicable: lock, frozen, antenna,
     rebuilt, levels, goals, faults
 
-The lock check had nothing to compare there, as the clone has no
-specification folder beside it.
+pcl_top, 29 checks passed (56 minutes, 32 of them in DRC)::
+
+    PASS  drc          3 of 3 items passed, 1929 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pcl_top: 29 passed; not applicable: lock, frozen, antenna,
+    rebuilt, faults
+
+The figures equal those of the whole runs (setup +52.6 ps and +29.0 ps,
+hold +12.4 ps and +8.6 ps). The lock check had nothing to compare in the
+clone, which has no specification folder beside it; in the project's
+checkout ``signoff lock`` found every locked file equal.

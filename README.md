@@ -14,10 +14,13 @@ partitions, `pcl_part`, each holding 256 rules in eighteen 64x256 SRAMs.
 sign-off runs, flat timing across both levels meets at both corners in
 both modes, and every one of the project's own checks passes. `make
 signoff`, run whole from a clean clone of commit 1d50852, rebuilt both
-levels from RTL and passed every step with the same figures (see Whole
-run below). The RTL is frozen at commit 46c23bf. The figures come from the
-runs recorded in `runs/`: both levels' layouts are built by the scripts of
-commit e56345d; later commits change documents and records only.
+levels from RTL and passed every step with the same figures, and the
+sign-off command's release mode passed at both levels too (see Whole run
+below). The RTL is frozen at commit 46c23bf. The figures come from the
+runs recorded in `runs/`: both levels' layouts are built by the scripts
+of commit e56345d. Later commits change documents and records, the
+project's clock check and its tests, and one comment in a layout script,
+after which the top rebuilt to a byte-equal DEF, netlist and SPEF.
 
 ## Targets and results
 
@@ -116,9 +119,11 @@ estimates and of the flow.
 - **Whole run.** `make signoff` ran whole on a clean clone of commit
   1d50852 in 63 minutes: both levels gave SIGNOFF PASS, with the record
   check comparing their figures to `runs/signoff.csv`, and every step of
-  the project's own checks passed. The lock check needs the
+  the project's own checks passed. In the same clone, sign-off's release
+  mode also gave SIGNOFF PASS at both levels with the same figures
+  (runs/2026-12-21-reserves.rst). The lock check needs the
   specification's folder beside the checkout and had nothing to compare
-  in the clone.
+  in the clone; `signoff lock` in the project's checkout passes.
 
 What is closed: the specification, interface, integration notes and
 review table; the reference model, RTL and both benches (mutants and
