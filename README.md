@@ -110,12 +110,12 @@ estimates and of the flow.
   flow's own report of the partition alone reads 20.7 ps. The measures
   are not the same, and the project has no check of its own on
   sign-off's.
-- **Routing reserves at the top.** Global routing keeps 15% of M2 and M4
-  and nothing on M3, settings made when the key buses turned at
-  `u_part1`'s inner corner. Tried again with the buses on the east edges
+- **Routing margin at the top.** Global routing keeps 15% of M2 and M4
+  and nothing on M3. Tried again with the key buses on the east edges
   (runs/2026-12-21-reserves.rst), 15% on M3 as well, or the platform's
-  quarter on M2 to M4, still left one gcell edge one track short where
-  the key hop from `u_part0` to `u_part1` crosses, so the settings stand.
+  quarter on M2 to M4, left one gcell edge over capacity where the key
+  hop from `u_part0` to `u_part1` crosses. The committed settings route
+  clean, but that gcell has no reserve to spare.
 - **Whole run.** `make signoff` ran whole on a clean clone of commit
   1d50852 in 63 minutes: both levels gave SIGNOFF PASS, with the record
   check comparing their figures to `runs/signoff.csv`, and every step of
@@ -131,6 +131,6 @@ coverage at 100%, control mutants 95% and 100%); constraints by mode
 and the partition budgets; both levels from RTL to GDS with their views,
 each giving SIGNOFF PASS; the top's IR drop; the key hops (review L2);
 logic kept out of the channels after every placement and global-route
-step; equivalence of the routed netlists of both levels with their RTL;
+step; the skew shares; equivalence of the routed netlists of both levels with their RTL;
 scan shift simulations of every chain at both levels; flat timing; the
 project's own checks; CI.
