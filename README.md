@@ -131,6 +131,6 @@ coverage at 100%, control mutants 95% and 100%); constraints by mode
 and the partition budgets; both levels from RTL to GDS with their views,
 each giving SIGNOFF PASS; the top's IR drop; the key hops (review L2);
 logic kept out of the channels after every placement and global-route
-step; the skew shares; equivalence of the routed netlists of both levels with their RTL;
-scan shift simulations of every chain at both levels; flat timing; the
-project's own checks; CI.
+step; the skew shares; equivalence of the routed netlists of both levels
+with their RTL; scan shift simulations of every chain at both levels;
+flat timing; the project's own checks; CI.
