@@ -13,6 +13,16 @@ proc route_markers {} {
   return $count
 }
 
+# Old overflow markers
+# A route that ends without overflow stores no markers and leaves those of
+# the repairs' routes in place, which the check below would count. They
+# go first, so that it counts only this last route's.
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  if {[$category getName] eq "Global route"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 # Logic back into the column
 # Legalization after the repairs of this step may again settle a logic
 # cell in a channel. Such cells go back into the column, and the nets of
