@@ -83,13 +83,16 @@ time. The sections on reset in the Specification give what each does.
 The block has eleven scan chains, each from ``scan_in[n]`` to
 ``scan_out[n]``, shifted with ``scan_en`` high at up to 100 MHz. Every link
 inverts, because the kit's scan flop drives only QN, so a chain of odd
-length returns its input inverted. The lengths in this table are those of
-the stitching reports of the current layout.
+length returns its input inverted. Chains 0 to 7 start in a partition and
+continue through top flops to their scan output, so that the ten ``clk``
+chains are of equal length and the longest sets no more shift cycles than
+needed. The scan ports are those of the RTL. The lengths in this table are
+those of the stitching reports of the current layout.
 
-==========  ======  ===========================  ======
-Chains      Clock   Flops                        Length
-==========  ======  ===========================  ======
-0 to 7      clk     ``u_part0`` to ``u_part3``   1,386 and 1,387 in turn
-8, 9        clk     top                          2,591 and 2,587
-10          hclk    top                          327
-==========  ======  ===========================  ======
+==========  ======  ======================================  ==================================
+Chains      Clock   Flops                                   Length
+==========  ======  ======================================  ==================================
+0 to 7      clk     ``u_part0`` to ``u_part3``, then top    1,627 (1,386 + 241, 1,387 + 240)
+8, 9        clk     top                                     1,627 each
+10          hclk    top                                     327
+==========  ======  ======================================  ==================================

@@ -575,7 +575,8 @@ state and synchronizers stay on the free-running clock, so a gated stage
 never keeps a stale valid bit. Full scan uses muxed scan flops, stitched
 after placement, in separate chains for ``clk`` and ``hclk``. Each partition
 has two ``clk`` chains, and the top has two ``clk`` chains and one ``hclk``
-chain. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held
+chain. Each partition chain continues through top flops to its scan
+output, so that the ten ``clk`` chains at the top are of equal length. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held
 high by case analysis.
 
 10.7 Clock domain crossings

@@ -105,7 +105,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_SCRIPTS)/column_logic.tcl
 # partition edge
 export CORNER_KEEPOUT = 4.0
 
-# Scan chains are stitched by location once the cells have places
+# Scan chains are stitched by location once the cells have places. The
+# partition's stitching report gives the lengths of its chains, which the
+# top's flops then even out.
+export PART_SCAN_REPORT = $(PART_ABSTRACT)/scan_chains.rpt
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_LEAF_BUFFER = BUFx2_ASAP7_75t_R
 

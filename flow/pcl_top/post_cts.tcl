@@ -232,7 +232,9 @@ write_tap_report [figures] $::env(REPORTS_DIR)/tap_arrival_cts.rpt "Tap arrival 
 
 source $::env(TOP_SCRIPTS)/scan_chains.tcl
 reorder_top_chains \
-  -scan_in {scan_in[8] scan_in[9] scan_in[10]} \
+  -sources {scan_in[8] scan_in[9] scan_in[10]
+            u_part0/scan_out[0] u_part0/scan_out[1] u_part1/scan_out[0] u_part1/scan_out[1]
+            u_part2/scan_out[0] u_part2/scan_out[1] u_part3/scan_out[0] u_part3/scan_out[1]} \
   -sync    {*_sync.*} \
   -report  $::env(REPORTS_DIR)/scan_order.rpt
 

@@ -122,13 +122,37 @@ puts "post_global_place.tcl: $corners keep-outs at the corners of the crossing"
 # Scan chains
 # ------------------------------------------------------------------------
 
-# Two chains on clk and one on hclk, between the top's own scan ports. The
-# partitions' chains reach their ports through the RTL.
+# Each partition's two clk chains continue through top flops to their scan
+# output ports, so that the ten clk chains come out of equal length. The
+# top's own two clk chains and its hclk chain run between its own ports.
+# Bands go from south to north: u_part0 and u_part3 have their scan
+# outputs in the south half, u_part1 and u_part2 in the north half.
 source $::env(TOP_SCRIPTS)/scan_chains.tcl
 
+set part_chains [dict create]
+set report [open $::env(PART_SCAN_REPORT)]
+foreach line [split [read $report] \n] {
+  if {[regexp {^chain (\d+) +length +(\d+) } $line -> chain length]} {
+    dict set part_chains $chain $length
+  }
+}
+close $report
+if {[lsort [dict keys $part_chains]] ne {0 1}} {
+  error "post_global_place.tcl: no lengths of partition chains 0 and 1 in $::env(PART_SCAN_REPORT)"
+}
+
+set clk_chains {}
+foreach {part chain} {0 0 0 1 3 0 3 1 - - 1 0 1 1 2 0 2 1} {
+  if {$part eq "-"} {
+    lappend clk_chains {scan_in[8] scan_out[8] 0} {scan_in[9] scan_out[9] 0}
+    continue
+  }
+  lappend clk_chains [list "u_part$part/scan_out\[$chain\]" "scan_out\[[expr {2 * $part + $chain}]\]" \
+                        [dict get $part_chains $chain]]
+}
+
 stitch_top_chains \
-  -domains     {{clk {scan_in[8] scan_in[9]} {scan_out[8] scan_out[9]}}
-                {hclk {scan_in[10]} {scan_out[10]}}} \
+  -domains     [list [list clk $clk_chains] {hclk {{scan_in[10] scan_out[10] 0}}}] \
   -sync_first  {*_sync.first*} \
   -sync_second {*_sync.second*} \
   -scan_en     scan_en \

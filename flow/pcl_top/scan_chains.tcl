@@ -14,19 +14,19 @@ proc register_clock {inst} {
 }
 
 # Order of a group of flops
-# The group is cut into bands of equal count from south to north, one for
-# each chain. A chain winds through its band in vertical strips from east
-# to west.
-proc band_orders {flops chains strip} {
+# The group is cut into bands of the given counts from south to north, one
+# for each chain. A chain winds through its band in vertical strips from
+# east to west.
+proc band_orders {flops counts strip} {
   set by_y [lsort -integer -index 1 $flops]
   set orders {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * [llength $by_y] / $chains}]
-    set last  [expr {($chain + 1) * [llength $by_y] / $chains - 1}]
+  set first 0
+  foreach count $counts {
     set strips {}
-    foreach flop [lrange $by_y $first $last] {
+    foreach flop [lrange $by_y $first [expr {$first + $count - 1}]] {
       dict lappend strips [expr {-([lindex $flop 0] / $strip)}] $flop
     }
+    incr first $count
     set order {}
     set upward 1
     foreach key [lsort -integer [dict keys $strips]] {
@@ -42,22 +42,72 @@ proc band_orders {flops chains strip} {
   return $orders
 }
 
-# Stitch one chain between a scan input and a scan output port
-proc stitch_chain {order scan_in scan_out port_master} {
+# Pin of a chain's source: a scan input port, or a partition's scan output
+# given as instance/pin
+proc chain_source {source} {
   set block [ord::get_db_block]
-  set in_port  [$block findBTerm $scan_in]
-  set out_port [$block findBTerm $scan_out]
-  if {$in_port eq "NULL" || $out_port eq "NULL"} {
-    error "scan chains: no port $scan_in or $scan_out"
+  set bterm [$block findBTerm $source]
+  if {$bterm ne "NULL"} {
+    return [list port $bterm]
   }
+  set split [string last / $source]
+  set inst [$block findInst [string range $source 0 [expr {$split - 1}]]]
+  if {$split < 1 || $inst eq "NULL"} {
+    error "scan chains: no port or instance pin $source"
+  }
+  set iterm [$inst findITerm [string range $source [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "scan chains: no port or instance pin $source"
+  }
+  return [list pin $iterm]
+}
 
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block $scan_in]
-    $in_port connect $in_net
+# Stitch one chain from its source to a scan output port
+# A chain from a partition's scan output takes the partition's pin off the
+# port's net and continues the partition's chain through the top's flops.
+proc stitch_chain {order source scan_out port_master} {
+  set block [ord::get_db_block]
+  set out_port [$block findBTerm $scan_out]
+  if {$out_port eq "NULL"} {
+    error "scan chains: no port $scan_out"
   }
-  set net [place_buffer $port_master "scan_in_buffer_[string map {[ _ ] {}} $scan_in]" \
-             [bterm_location $in_port] $in_net ""]
+  lassign [chain_source $source] kind pin
+
+  if {$kind eq "port"} {
+    set in_net [$pin getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block $source]
+      $pin connect $in_net
+    }
+    set net [place_buffer $port_master "scan_in_buffer_[string map {[ _ ] {}} $source]" \
+               [bterm_location $pin] $in_net ""]
+  } else {
+    # The flow may have buffered the way to the port already. Those
+    # buffers then stay and the chain's last flop drives the first.
+    set out_net [$pin getNet]
+    set port_net [$out_port getNet]
+    set hop $out_net
+    set buffers 0
+    while {$hop ne $port_net && $hop ne "NULL" && $buffers < 64} {
+      set loads {}
+      foreach iterm [$hop getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![is_plain_buffer [lindex $loads 0]]} {
+        break
+      }
+      set hop [[[lindex $loads 0] findITerm Y] getNet]
+      incr buffers
+    }
+    if {$hop ne $port_net || [llength [$port_net getITerms]] != 1} {
+      error "scan chains: $source does not drive $scan_out alone"
+    }
+    $pin disconnect
+    set net [odb::dbNet_create $block "[string map {[ _ ] {} / _} $source]_scan"]
+    $pin connect $net
+  }
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -69,18 +119,20 @@ proc stitch_chain {order scan_in scan_out port_master} {
 
   # The RTL ties the top's own scan outputs low
   set ties 0
-  set out_net [$out_port getNet]
-  if {$out_net eq "NULL"} {
-    set out_net [odb::dbNet_create $block $scan_out]
-    $out_port connect $out_net
-  }
-  foreach iterm [$out_net getITerms] {
-    set driver [$iterm getInst]
-    if {![string match TIE* [[$driver getMaster] getName]]} {
-      error "scan chains: $scan_out is driven by [$driver getName], not by a tie cell"
+  if {$kind eq "port"} {
+    set out_net [$out_port getNet]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block $scan_out]
+      $out_port connect $out_net
     }
-    odb::dbInst_destroy $driver
-    incr ties
+    foreach iterm [$out_net getITerms] {
+      set driver [$iterm getInst]
+      if {![string match TIE* [[$driver getMaster] getName]]} {
+        error "scan chains: $scan_out is driven by [$driver getName], not by a tie cell"
+      }
+      odb::dbInst_destroy $driver
+      incr ties
+    }
   }
   place_buffer $port_master "scan_out_buffer_[string map {[ _ ] {}} $scan_out]" \
     [bterm_location $out_port] $net $out_net
@@ -91,7 +143,9 @@ proc stitch_chain {order scan_in scan_out port_master} {
 # Chains
 # ------------------------------------------------------------------------
 
-#   domains      list of {clock {scan inputs} {scan outputs}}
+#   domains      list of {clock chains}, each chain {source scan_out held}
+#                from south to north: source is a scan input port or a
+#                partition's scan output pin, held the flops before it
 #   sync_first   pattern of a synchronizer's first stage; its second stage
 #                has the same name with sync_second in place of sync_first
 proc stitch_top_chains {args} {
@@ -135,12 +189,12 @@ proc stitch_top_chains {args} {
     incr ties [release_tie [$inst findITerm SI]]
   }
 
-  # Synchronizer pairs lead the first chain of their clock, each first
-  # stage followed by its own second stage, so that no first stage drives
+  # Synchronizer pairs lead a chain of their clock, each first stage
+  # followed by its own second stage, so that no first stage drives
   # anything but its second stage or ends a chain.
   set lines {}
   foreach domain [dict get $options domains] {
-    lassign $domain clock scan_in scan_out
+    lassign $domain clock chains
     if {![dict exists $by_clock $clock]} {
       error "scan chains: no scan flop on clock $clock"
     }
@@ -162,19 +216,49 @@ proc stitch_top_chains {args} {
         lappend others $flop
       }
     }
-    set orders [band_orders $others [llength $scan_in] $strip]
-    lset orders 0 [concat $pairs [lindex $orders 0]]
 
-    foreach order $orders in_name $scan_in out_name $scan_out {
+    # Every chain of the clock gets the same length, counting the flops
+    # that it already holds in a partition. The synchronizers lead the
+    # first chain that starts at a port.
+    set total [llength [dict get $by_clock $clock]]
+    foreach chain $chains {
+      incr total [lindex $chain 2]
+    }
+    set lead ""
+    set counts {}
+    set index 0
+    foreach chain $chains {
+      lassign $chain source out_name held
+      set length [expr {$total / [llength $chains] + ($index < $total % [llength $chains])}]
+      set count [expr {$length - $held}]
+      if {$lead eq "" && [lindex [chain_source $source] 0] eq "port"} {
+        set lead $index
+        incr count -[llength $pairs]
+      }
+      if {$count < 1} {
+        error "scan chains: no top flops left for the chain from $source"
+      }
+      lappend counts $count
+      incr index
+    }
+    if {$lead eq ""} {
+      error "scan chains: no chain of clock $clock starts at a port"
+    }
+    set orders [band_orders $others $counts $strip]
+    lset orders $lead [concat $pairs [lindex $orders $lead]]
+
+    foreach order $orders chain $chains {
+      lassign $chain source out_name held
       set last [[lindex $order end] getName]
       if {[string match $sync_first $last]} {
-        error "scan chains: chain $in_name would end on synchronizer stage $last"
+        error "scan chains: chain from $source would end on synchronizer stage $last"
       }
-      incr ties [stitch_chain $order $in_name $out_name $port_master]
-      lappend lines [format "chain %-12s %-5s length %5d  out %-12s first %s  last %s" $in_name $clock \
-        [llength $order] $out_name [[lindex $order 0] getName] $last]
+      incr ties [stitch_chain $order $source $out_name $port_master]
+      lappend lines [format "chain %-20s %-5s length %5d  out %-12s held %5d  first %s  last %s" $source $clock \
+        [llength $order] $out_name $held [[lindex $order 0] getName] $last]
     }
-    lappend lines [format "clock %-5s %d synchronizer flops lead chain %s" $clock [llength $pairs] [lindex $scan_in 0]]
+    lappend lines [format "clock %-5s %d synchronizer flops lead chain %s" $clock [llength $pairs] \
+      [lindex $chains $lead 0]]
   }
 
   # ------------------------------------------------------------------------
@@ -262,9 +346,9 @@ proc next_scan_input {net} {
   return ""
 }
 
-# Flops of the chain that starts at a scan input port, in order
-proc chain_flops {scan_in} {
-  set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+# Flops of the chain that starts at a port or partition pin, in order
+proc chain_flops {source} {
+  set net [[lindex [chain_source $source] 1] getNet]
   set flops {}
   while {1} {
     set iterm [next_scan_input $net]
@@ -322,10 +406,10 @@ proc reorder_top_chains {args} {
   set strip [expr {int([dict get $options strip] * $dbu)}]
   set lines {}
   set removed 0
-  foreach scan_in [dict get $options scan_in] {
-    set flops [chain_flops $scan_in]
+  foreach source [dict get $options sources] {
+    set flops [chain_flops $source]
     if {[llength $flops] < 3} {
-      error "scan chains: [llength $flops] flops behind $scan_in"
+      error "scan chains: [llength $flops] flops behind $source"
     }
     set leading [list [lindex $flops 0]]
     set last [lindex $flops end]
@@ -346,8 +430,9 @@ proc reorder_top_chains {args} {
       lappend centres [concat [lmap value [group_center $members] {expr {int($value)}}] [list $leaf]]
     }
     set order $leading
-    foreach leaf [lindex [band_orders $centres 1 $strip] 0] {
-      lappend order {*}[lindex [band_orders [dict get $leaves $leaf] 1 [expr {$strip / 4}]] 0]
+    foreach leaf [lindex [band_orders $centres [list [llength $centres]] $strip] 0] {
+      set members [dict get $leaves $leaf]
+      lappend order {*}[lindex [band_orders $members [list [llength $members]] [expr {$strip / 4}]] 0]
     }
     lappend order $last
 
@@ -366,7 +451,7 @@ proc reorder_top_chains {args} {
       $input connect $source
     }
     incr removed [remove_idle_buffers $stale]
-    lappend lines [format "chain %-12s length %5d on %4d leaves, first %s  last %s" $scan_in \
+    lappend lines [format "chain %-20s length %5d on %4d leaves, first %s  last %s" $source \
       [llength $order] [dict size $leaves] [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
   lappend lines "buffers left without loads and removed: $removed"
