@@ -57,7 +57,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
              2_2_floorplan_macro:flow/pcl_top/macros.tcl,flow/pcl_top/pins.tcl \
              2_4_floorplan_pdn:flow/pcl_top/pdn.tcl \
-             3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl \
+             3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl,$(PART_ABSTRACT)/scan_chains.rpt \
              3_5_place_dp:flow/pcl_top/column_logic.tcl \
              3_6_place_repair_timing:flow/common/dont_use.tcl \
              4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
@@ -157,14 +157,22 @@ report-top: $(TOP_FINAL).odb
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_routed.tcl > $(TOP_BUILD)/routed_fast.log 2>&1
 	@cat $(TOP_BUILD)/routed_slow.rpt $(TOP_BUILD)/routed_fast.rpt
 
-# Late arrival at the H-tree's five taps at SS, on extracted parasitics
+# $(call tap_report,corner,libraries,partition view,report)
+define tap_report
+	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) LIBS="$(2)" CORNER_NAME=$(1) \
+	  PARTITION=pcl_part PART_VIEW=$(3) TAP=htree_top_tap/Y CLOCK=clk VIEW_DERATE=1.05 \
+	  REPORT=$(4) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/pcl_top/tap_arrival.tcl > $(4:.rpt=.log) 2>&1 \
+	  || { tail -20 $(4:.rpt=.log); exit 1; }
+endef
+
+# Late arrival at the H-tree's five taps on extracted parasitics, at SS
+# and at FF, each in a session of its own
 tap-report-top: $(TOP_FINAL).odb
-	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) LIBS="$(SLOW_CELL_LIBS) $(TOP_MACROS)" \
-	  PARTITION=pcl_part PART_VIEW=$(TOP_PART_LIB) TAP=htree_top_tap/Y CLOCK=clk VIEW_DERATE=1.05 \
-	  REPORT=$(TOP_BUILD)/tap_arrival.rpt \
-	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/pcl_top/tap_arrival.tcl > $(TOP_BUILD)/tap_arrival.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/tap_arrival.log; exit 1; }
+	$(call tap_report,slow,$(SLOW_CELL_LIBS) $(TOP_MACROS),$(TOP_PART_LIB),$(TOP_BUILD)/tap_arrival.rpt)
+	$(call tap_report,fast,$(call kit_libs,FF) $(TOP_FAST_MACROS),$(abspath $(PART_ABSTRACT))/pcl_part_fast.lib,$(TOP_BUILD)/tap_arrival_fast.rpt)
 	@cat $(TOP_BUILD)/tap_arrival.rpt
+	@sed -n '/^Tap /,/^Largest insertion, top/p' $(TOP_BUILD)/tap_arrival_fast.rpt
 
 # Cells are drawn only when they span a few pixels, so the picture is made
 # large and then scaled down.

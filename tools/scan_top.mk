@@ -16,7 +16,7 @@ scan-sim-top: THREADS = 4
 # The routed top with the routed partition in all four places. The kit's
 # cell models come in RVT only, so each gets a copy for LVT and SLVT at run
 # time. A chain length is taken only from a report line that names the
-# expected scan port and clock, and a missing one stops the bench.
+# expected source, scan port and clock, and a missing one stops the bench.
 scan-sim-top: $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) $(TOP_SCAN_CHAINS) $(PART_SCAN_CHAINS)
 	rm -rf $(TOP_SIM_CELLS) && mkdir -p $(TOP_SIM_CELLS)
 	for vt in R L SL; do \
@@ -26,12 +26,14 @@ scan-sim-top: $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) $(TOP_SCAN_CHAINS) $(PART
 	done
 	part_length() { awk -v n=$$1 '$$1 == "chain" && $$2 == n && $$3 == "length" && $$6 == "scan_in["n"]" && $$8 == "scan_out["n"]" {print $$4; exit}' $(PART_SCAN_CHAINS); }; \
 	top_length() { awk -v n=$$1 -v clock=$$2 '$$1 == "chain" && $$2 == "scan_in["n"]" && $$3 == clock && $$4 == "length" && $$6 == "out" && $$7 == "scan_out["n"]" {print $$5; exit}' $(TOP_SCAN_CHAINS); }; \
+	tail_length() { awk -v n=$$1 '$$1 == "chain" && $$2 == "u_part"int(n / 2)"/scan_out["n % 2"]" && $$3 == "clk" && $$4 == "length" && $$6 == "out" && $$7 == "scan_out["n"]" {print $$5; exit}' $(TOP_SCAN_CHAINS); }; \
 	flops() { grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $$1; }; \
 	$(POPPY) sim tb/top_scan_shift_tb.sv $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) $(TOP_SCAN_MODELS) \
 	  $$(for model in $(TOP_SIM_CELLS)/*.v; do echo -v $$model; done) --top top_scan_shift_tb -nospecify \
 	  --threads $(THREADS) --build-threads $(THREADS) \
 	  +part_chain0=$$(part_length 0) +part_chain1=$$(part_length 1) \
 	  +chain8=$$(top_length 8 clk) +chain9=$$(top_length 9 clk) +chain10=$$(top_length 10 hclk) \
+	  $$(for n in 0 1 2 3 4 5 6 7; do echo +tail$$n=$$(tail_length $$n); done) \
 	  +top_flops=$$(flops $(TOP_SCAN_NETLIST)) +part_flops=$$(flops $(PART_SCAN_NETLIST)) \
 	  > $(TOP_SCAN_LOG) 2>&1; status=$$?; \
 	grep 'scan shift' $(TOP_SCAN_LOG); \
