@@ -14,7 +14,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set figures [tap_figures $::env(PARTITION) $::env(PART_VIEW) $::env(TAP) $::env(CLOCK) $::env(VIEW_DERATE)]
-write_tap_report $figures $::env(REPORT) "Tap arrival of the routed top, extracted parasitics"
+write_tap_report $figures $::env(REPORT) "Tap arrival of the routed top, extracted parasitics" $::env(CORNER_NAME)
 
 set channel [open $::env(REPORT) a]
 puts $channel "\n[join [htree_layer_lines clk_*] \n]"

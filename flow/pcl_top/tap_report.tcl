@@ -133,9 +133,9 @@ proc tap_figures {partition view tap clock derate} {
 # Report
 # ------------------------------------------------------------------------
 
-proc write_tap_report {figures file title} {
+proc write_tap_report {figures file title {corner slow}} {
   set lines [list $title "" \
-    "Late rising arrival at the slow corner with derates, in ps, from the clk pin." \
+    "Late rising arrival at the $corner corner with derates, in ps, from the clk pin." \
     "A partition's internal latency is its timing view's earliest and latest" \
     "register at the pin's slew, with the late derate. Its mean insertion is" \
     "taken midway between them." "" \
