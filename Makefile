@@ -34,3 +34,4 @@ include tools/flow_top.mk
 include tools/scan_top.mk
 include tools/checks.mk
 include tools/ci.mk
+include tools/sdc.mk
