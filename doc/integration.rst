@@ -22,20 +22,30 @@ The timing views hold the block's own clock insertion in every arc and no
 driving cell at its ports, so the chip's timer counts its own drivers once.
 Each corner's view is written in a run with that corner alone.
 
-=====================  =================================================  =============
+=====================  =================================================  ==================
 View                   File                                               Target
-=====================  =================================================  =============
+=====================  =================================================  ==================
 Layout                 ``build/pcl_top/final.gds``                        ``make top``
 Abstract               ``build/pcl_top/pcl_top.lef``                      ``make top``
 Timing, SS, TT and FF  ``build/pcl_top/pcl_top_{slow,typical,fast}.lib``  ``make top``
 Netlist                ``build/pcl_top/final.v``                          ``make top``
 Parasitics             ``build/pcl_top/final.spef``                       ``make top``
-Constraints by mode    ``constraints/pcl_top.sdc``                        none
+Constraints, func      ``build/pcl_top/pcl_top_func.sdc``                 ``make sdc-top``
+Constraints, shift     ``build/pcl_top/pcl_top_shift.sdc``                ``make sdc-top``
+Constraint source      ``constraints/pcl_top.sdc``                        none
 Partition views        ``build/pcl_part/``, the same names                ``make part``
-=====================  =================================================  =============
+Partition constraints  ``build/pcl_part/pcl_part_{func,shift}.sdc``       ``make sdc-part``
+=====================  =================================================  ==================
 
-The SRAMs have typical timing views only, which the constraints derate by
-10%, and no layout. They stay black boxes in the GDS.
+The constraint files of each mode stand alone and hold the constraints as
+sign-off reads them on the routed layout, with clocks propagated, the
+driving cells and loads, and every port delay counted from the clock pin of
+the register nearest the mean clock arrival at SS. ``make check-sdc`` reads
+each one back on the routed netlist and parasitics and requires the worst
+setup slack at SS and hold slack at FF of the source constraints to within
+0.1 ps, no unconstrained endpoint and no warning. The SRAMs have typical
+timing views only, which the constraints derate by 10%, and no layout. They
+stay black boxes in the GDS.
 
 3 Pins and layers
 =================
