@@ -25,6 +25,17 @@ test-checks:
 	python3 scripts/checks/test_reports.py
 
 # ------------------------------------------------------------------------
+# Picture of the assembled block
+# ------------------------------------------------------------------------
+
+# Drawn from the top's GDS, which holds the four partitions' layouts
+.PHONY: image-block
+image-block: $(BUILD)/pcl_top/final.gds
+	@mkdir -p doc/images
+	klayout -zz -r scripts/gds_image.py -rd gds=$< -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \
+	  -rd image=doc/images/pcl_block.png -rd width=600
+
+# ------------------------------------------------------------------------
 # Tool commands (simulation, synthesis, layout, equivalence)
 # ------------------------------------------------------------------------
 
