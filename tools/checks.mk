@@ -32,7 +32,7 @@ CHECK_PART_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef
 CHECK_TOP_LEFS  = $(KIT_LEFS) $(BUILD)/pcl_part/pcl_part.lef \
                   $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: checks check-flat-timing check-clocks check-cells-part check-cells-top flat-inputs \
+.PHONY: checks check-flat-timing check-clocks check-budgets check-cells-part check-cells-top flat-inputs \
         signoff signoff-pcl_part signoff-pcl_top
 
 # ------------------------------------------------------------------------
@@ -44,7 +44,8 @@ CHECK_TOP_LEFS  = $(KIT_LEFS) $(BUILD)/pcl_part/pcl_part.lef \
 # clock arc's when condition is therefore dropped from a run-time copy of
 # each sequential library.
 check_seq_libs = $(foreach vt,$(FLOW_VTS),$(CHECKS_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-check_libs     = $(filter-out %_SEQ_$(1)_nldm_220123.lib,$(call kit_libs,$(1))) $(call check_seq_libs,$(1)) \
+check_libs     = $(filter-out $(foreach vt,$(FLOW_VTS),%_SEQ_$(vt)_$(1)_nldm_220123.lib),$(call kit_libs,$(1))) \
+                 $(call check_seq_libs,$(1)) \
                  $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
 
 $(CHECKS_BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
@@ -74,29 +75,44 @@ $(FLAT_BUILD)/inputs: flat-inputs
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A session that fails leaves no figures, which the reports count as a miss.
+# The func sessions also write the clock sinks of their corner and the
+# boundary slack of the partitions, setup at SS and hold at FF.
+flat_corner   = $(word 1,$(subst _, ,$(1)))
+flat_func     = $(filter func,$(word 2,$(subst _, ,$(1))))
+flat_sinks    = $(if $(call flat_func,$(1)),$(FLAT_BUILD)/clock_sinks_$(call flat_corner,$(1)).txt)
+flat_boundary = $(if $(call flat_func,$(1)),$(FLAT_BUILD)/boundary_$(1).txt)
+
 $(FLAT_BUILD)/%.txt: $(FLAT_BUILD)/inputs scripts/checks/flat_timing.tcl \
                      $(foreach corner,$(FLAT_CORNERS),$(call check_seq_libs,$(corner)))
-	@rm -f $@ $(if $(filter SS_func,$*),$(FLAT_BUILD)/clock_sinks.txt)
+	@rm -f $@ $(call flat_sinks,$*) $(call flat_boundary,$*)
 	@echo "flat timing $(subst _, ,$*): started"
-	-@CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
-	  LIBS="$(call check_libs,$(word 1,$(subst _, ,$*)))" \
+	-@start=$$(date +%s); CORNER=$(call flat_corner,$*) MODE=$(word 2,$(subst _, ,$*)) \
+	  LIBS="$(call check_libs,$(call flat_corner,$*))" \
 	  NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)" TOP=pcl_top PARTITIONS="$(CHECK_PARTITIONS)" \
-	  PART_SPEF=$(CHECK_PART_SPEF_$(word 1,$(subst _, ,$*))) TOP_SPEF=$(CHECK_TOP_SPEF_$(word 1,$(subst _, ,$*))) \
+	  PART_SPEF=$(CHECK_PART_SPEF_$(call flat_corner,$*)) TOP_SPEF=$(CHECK_TOP_SPEF_$(call flat_corner,$*)) \
 	  SDC=$(CHECK_SDC) FIGURES=$@ PATHS=$(FLAT_BUILD)/$*.paths \
-	  CLOCK_SINKS=$(if $(filter SS_func,$*),$(FLAT_BUILD)/clock_sinks.txt) TOP_TAP=$(CLOCK_TOP_TAP) \
+	  CLOCK_SINKS=$(call flat_sinks,$*) TOP_TAP=$(CLOCK_TOP_TAP) \
+	  BOUNDARY=$(call flat_boundary,$*) BOUNDARY_CHECK=$(if $(filter SS,$(call flat_corner,$*)),setup,hold) \
 	  $(STA) -no_init -no_splash -exit scripts/checks/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
-	  echo "flat timing $(subst _, ,$*): $$(if [ -f $@ ]; then echo finished; else echo "no figures, see $(FLAT_BUILD)/$*.log"; fi)"
+	  echo "flat timing $(subst _, ,$*): $$(if [ -f $@ ]; then echo finished; else echo "no figures, see $(FLAT_BUILD)/$*.log"; fi)" \
+	    "in $$(( $$(date +%s) - start )) s"
 
 check-flat-timing:
 	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(FLAT_FIGURES)
 	@$(PYTHON) scripts/checks/flat_report.py --figures $(FLAT_BUILD) --report $(CHECKS_BUILD)/flat_timing.rpt \
 	  --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" --inputs "$(FLAT_FILES)"
 
-# Insertion, skew and tap arrival come from the session at SS in func.
+# Insertion, skew and tap arrival come from the func sessions at SS and FF.
 check-clocks:
-	@$(MAKE) --no-print-directory $(FLAT_BUILD)/SS_func.txt
-	@$(PYTHON) scripts/checks/clock_report.py --sinks $(FLAT_BUILD)/clock_sinks.txt \
-	  --figures $(FLAT_BUILD)/SS_func.txt --report $(CHECKS_BUILD)/clocks.rpt --partitions "$(CHECK_PARTITIONS)"
+	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(FLAT_BUILD)/SS_func.txt $(FLAT_BUILD)/FF_func.txt
+	@$(PYTHON) scripts/checks/clock_report.py --figures $(FLAT_BUILD) --corners "SS FF" \
+	  --report $(CHECKS_BUILD)/clocks.rpt --partitions "$(CHECK_PARTITIONS)"
+
+# Boundary slack of every copy against the partition's port budgets
+check-budgets:
+	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(FLAT_BUILD)/SS_func.txt $(FLAT_BUILD)/FF_func.txt
+	@$(PYTHON) scripts/checks/budget_report.py --figures $(FLAT_BUILD) \
+	  --report $(CHECKS_BUILD)/budgets.rpt --partitions "$(CHECK_PARTITIONS)"
 
 # ------------------------------------------------------------------------
 # Cell, floorplan and pin checks of each level's final layout
@@ -120,8 +136,10 @@ check-cells-part:
 check-cells-top:
 	$(call cell_checks,top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),PARTITIONS="$(CHECK_PARTITIONS)")
 
-# Every check, each run whatever the others gave
-CHECK_TARGETS = check-flat-timing check-clocks check-cells-part check-cells-top
+# Every check, each run whatever the others gave. The stand-alone
+# constraints are written first, since their check reads them back.
+CHECK_TARGETS = check-flat-timing check-clocks check-budgets check-cells-part check-cells-top \
+                sdc-part sdc-top check-sdc check-sdc-bad
 
 checks:
 	@failed=""; \
