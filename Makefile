@@ -19,8 +19,8 @@ lint:
 	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
 	scripts/bump_sources.py signoff/pcl_top.toml --check
 
-# The report scripts of the project's own checks, on made-up good and bad
-# figures: each bad set must give its miss.
+# The report scripts of the project's own checks, on the made-up good and
+# bad figure sets in tests/cases: each bad set must give its miss.
 test-checks:
 	python3 scripts/checks/test_reports.py
 

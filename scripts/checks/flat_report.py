@@ -11,6 +11,8 @@ import sys
 def read_figures(path):
     figures = {}
     for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
         name, _, value = line.partition(" ")
         figures[name] = value.strip()
     return figures
@@ -51,6 +53,10 @@ def main():
                 tns = float(figures[f"{check}_tns"])
                 if wns < 0 or tns < 0:
                     misses.append(f"{corner} {mode} {check} WNS {wns:.1f} ps, TNS {tns:.1f} ps")
+            if "unconstrained_endpoints" not in figures:
+                misses.append(f"{corner} {mode}: no count of unconstrained endpoints")
+            elif int(figures["unconstrained_endpoints"]) > 0:
+                misses.append(f"{corner} {mode}: {figures['unconstrained_endpoints']} unconstrained endpoints")
             if int(figures["unannotated_drivers"]) > 0:
                 misses.append(f"{corner} {mode}: {figures['unannotated_drivers']} drivers without parasitics")
 

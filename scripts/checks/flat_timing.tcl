@@ -81,6 +81,14 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 figure unannotated_drivers $unannotated
 figure partly_annotated_drivers $partial
 
+# Endpoints that no constraint reaches, such as registers behind a clock
+# gate that the libraries leave without a clock
+with_output_to_variable unchecked { check_setup -unconstrained_endpoints }
+if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unchecked -> unconstrained]} {
+  set unconstrained 0
+}
+figure unconstrained_endpoints $unconstrained
+
 figure setup_wns [format %.1f [worst_slack -max]]
 figure setup_tns [format %.1f [total_negative_slack -max]]
 figure hold_wns  [format %.1f [worst_slack -min]]
@@ -146,6 +154,74 @@ if {[info exists ::env(CLOCK_SINKS)] && $::env(CLOCK_SINKS) ne ""} {
     set tap [tap_arrival $nets]
     figure tap_top [expr {$tap eq "" ? "missing no cell input on [get_full_name $nets]" : [format "%.1f %s" {*}$tap]}]
   }
+}
+
+# ------------------------------------------------------------------------
+# Boundary slack of the partitions
+# ------------------------------------------------------------------------
+
+# Worst slack through each port group of every copy: for inputs the paths
+# that enter the partition there, for outputs those that leave it. Setup
+# is read at SS and hold at FF, as BOUNDARY_CHECK says.
+if {[info exists ::env(BOUNDARY)] && $::env(BOUNDARY) ne ""} {
+  set check [expr {[info exists ::env(BOUNDARY_CHECK)] ? $::env(BOUNDARY_CHECK) : ""}]
+  if {$check ni {setup hold}} {
+    missing "BOUNDARY_CHECK is '$check', not setup or hold"
+  }
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+
+  set port_groups {
+    kin       in   {kin_valid kin_key*}
+    gen       in   {gen*}
+    wr        in   {wr_*}
+    rst_n     in   {rst_n}
+    scan_in   in   {scan_in*}
+    kout      out  {kout_valid kout_key*}
+    hit       out  {hit_*}
+    scan_out  out  {scan_out*}
+  }
+
+  set boundary [open $::env(BOUNDARY).part w]
+  puts $boundary [format "# %-8s %-9s %-4s %-6s %8s  %s" partition group side check slack "startpoint  endpoint"]
+  foreach partition $::env(PARTITIONS) {
+    foreach {group side patterns} $port_groups {
+      set pins [get_pins -quiet [lmap pattern $patterns {string cat $partition/ $pattern}]]
+      set worst ""
+      if {[llength $pins] > 0} {
+        foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                                   [get_full_name [get_property $path endpoint]]]
+          }
+        }
+      }
+      if {[llength $pins] == 0} {
+        set result "missing  no pin matches $patterns"
+      } elseif {$worst eq ""} {
+        # The last partition's key out drives nothing, so a group without
+        # paths is told apart by the cells outside it.
+        set outside 0
+        foreach net [get_nets -quiet -of_objects $pins] {
+          foreach pin [get_pins -quiet -of_objects $net] {
+            if {![get_property $pin is_hierarchical] && ![string match $partition/* [get_full_name $pin]]} {
+              incr outside
+            }
+          }
+        }
+        if {$outside == 0} {
+          set result "unused   its [llength $pins] pins reach no cell outside the partition"
+        } else {
+          set result "missing  no timed path through its [llength $pins] pins"
+        }
+      } else {
+        set result [format "%8.1f  %s  %s" {*}$worst]
+      }
+      puts $boundary [format "%-10s %-9s %-4s %-6s %s" $partition $group $side $check $result]
+    }
+  }
+  close $boundary
+  file rename -force $::env(BOUNDARY).part $::env(BOUNDARY)
 }
 
 close $figures

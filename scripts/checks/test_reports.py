@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------
-# test_reports.py  Good and bad inputs for the clock and flat timing reports
+# test_reports.py  Good and bad inputs for the project's check reports
 # ------------------------------------------------------------------------
 
-# Each case writes small figures into a scratch folder, runs one report
-# script on them and compares its exit code and verdict line with what the
-# case expects: a pass on the good set, and the named miss on each bad one.
-# The figures are made up for the test and come from no run.
+# Each case is a folder of made-up figures under tests/cases/, written by
+# the generator beside them. The report script runs on the folder, and its
+# exit code and verdict lines are compared with what the case expects: a
+# pass on the good sets, and the named miss on each bad one.
 
 import pathlib
 import subprocess
@@ -14,114 +14,91 @@ import sys
 import tempfile
 
 HERE = pathlib.Path(__file__).resolve().parent
-LEVELS = ["u_part0", "u_part1", "u_part2", "u_part3", "top"]
+CASES = HERE.parent.parent / "tests" / "cases"
+
+# Report script and its options beside --figures and --report
+SCRIPTS = {
+    "clocks":  ["clock_report.py", "--corners", "SS FF"],
+    "flat":    ["flat_report.py"],
+    "budgets": ["budget_report.py"],
+}
+
+# Kind, case, exit code, and the start of every verdict line expected
+EXPECTED = [
+    ("clocks", "good",           0, ["PASS clocks SS:", "PASS clocks FF:", "PASS clocks: every limit met"]),
+    ("clocks", "ss_insertion",   1, ["FAIL clocks SS insertion", "PASS clocks FF:"]),
+    ("clocks", "ss_skew",        1, ["FAIL clocks SS skew"]),
+    ("clocks", "ss_tap_spread",  1, ["FAIL clocks SS tap arrivals spread"]),
+    ("clocks", "ss_leaf_spread", 1, ["FAIL clocks SS leaf spread of u_part3"]),
+    ("clocks", "ss_top_tree",    1, ["FAIL clocks SS top's tree +12.0 ps"]),
+    ("clocks", "ss_top_tap",     1, ["FAIL clocks SS tap of top not found"]),
+    ("clocks", "ss_no_sinks",    1, ["FAIL clocks SS no flat timing at SS", "FAIL clocks: 1 of 2"]),
+    ("clocks", "ff_insertion",   1, ["FAIL clocks FF insertion 652.0 ps", "PASS clocks SS:", "FAIL clocks FF:",
+                                     "FAIL clocks: 1 of 2 corners miss a limit (FF)"]),
+    ("clocks", "ff_leaf_spread", 0, ["note clocks FF leaf spread of u_part1", "PASS clocks FF:",
+                                     "PASS clocks: every limit met"]),
+    ("clocks", "ff_tap_spread",  1, ["FAIL clocks FF tap arrivals spread 22.0 ps", "PASS clocks SS:"]),
+    ("clocks", "ff_no_sinks",    1, ["FAIL clocks FF no flat timing at FF", "PASS clocks SS:"]),
+    ("flat", "good",                0, ["PASS flat timing"]),
+    ("flat", "ff_func_hold",        1, ["FAIL flat timing FF func hold"]),
+    ("flat", "ss_shift_setup",      1, ["FAIL flat timing SS shift setup"]),
+    ("flat", "ss_func_unannotated", 1, ["FAIL flat timing SS func: 3 drivers"]),
+    ("flat", "ff_shift_missing",    1, ["FAIL flat timing FF shift: no figures"]),
+    ("flat", "ss_shift_unconstrained", 1, ["FAIL flat timing SS shift: 9656 unconstrained endpoints"]),
+    ("budgets", "good",           0, ["PASS budgets: 8 port groups of 4 copies"]),
+    ("budgets", "ss_setup_miss",  1, ["FAIL budgets SS u_part1 wr setup slack -3.0 ps"]),
+    ("budgets", "ff_hold_miss",   1, ["FAIL budgets FF u_part2 kin hold slack -1.5 ps"]),
+    ("budgets", "ss_no_path",     1, ["FAIL budgets SS u_part0 gen: no setup figure"]),
+    ("budgets", "ss_unused_kout", 1, ["FAIL budgets SS u_part1 kout: its 109 pins"]),
+    ("budgets", "ff_group_gone",  1, ["FAIL budgets FF u_part3 hit: no hold figure"]),
+    ("budgets", "ff_no_file",     1, ["FAIL budgets FF: no boundary figures"]),
+]
 
 
-# ------------------------------------------------------------------------
-# Clock report
-# ------------------------------------------------------------------------
-
-def clock_inputs(tap=None, spread=None, late=None):
-    """Sinks and taps of a clean tree: taps at 200 ps, sinks 230 to 250 ps
-    below them. Keyword arguments move one level's tap, widen one level's
-    leaf spread, or move one level's sinks later."""
-    tap = tap or {}
-    spread = spread or {}
-    late = late or {}
-    sinks = []
-    figures = ["cells 100", "setup_wns 10.0"]
-    for level in LEVELS:
-        tap_time = 200.0 + tap.get(level, 0.0)
-        figures.append(f"tap_{level} {tap_time:.1f} {level}/clkbuf_0_clk/A")
-        width = spread.get(level, 20.0)
-        for index in range(11):
-            arrival = tap_time + 230.0 + late.get(level, 0.0) + width * index / 10
-            sinks.append(f"{level} flop {arrival:.1f} {level}/r{index}/CLK")
-    return "\n".join(sinks) + "\n", "\n".join(figures) + "\n"
-
-
-def run_clock(folder, sinks, figures):
-    sinks_path = folder / "clock_sinks.txt"
-    figures_path = folder / "SS_func.txt"
-    for path in (sinks_path, figures_path):
-        path.unlink(missing_ok=True)
-    if sinks is not None:
-        sinks_path.write_text(sinks)
-    if figures is not None:
-        figures_path.write_text(figures)
-    return subprocess.run([sys.executable, str(HERE / "clock_report.py"), "--sinks", str(sinks_path),
-                           "--figures", str(figures_path), "--report", str(folder / "clocks.rpt")],
-                          capture_output=True, text=True)
-
-
-def clock_cases():
-    good = clock_inputs()
-    no_top_tap = good[1].replace("tap_top ", "tap_gone ")
-    return [
-        ("clocks, clean tree", good, 0, "PASS clocks"),
-        ("clocks, insertion over 595 ps", clock_inputs(late={level: 150.0 for level in LEVELS}), 1,
-         "FAIL clocks insertion"),
-        ("clocks, skew over 100 ps", clock_inputs(tap={"u_part2": 15.0}, late={"u_part2": 90.0}), 1,
-         "FAIL clocks skew"),
-        ("clocks, taps 25 ps apart", clock_inputs(tap={"u_part1": 25.0}), 1, "FAIL clocks tap arrivals spread"),
-        ("clocks, leaf spread 30 ps", clock_inputs(spread={"u_part3": 30.0}), 1, "FAIL clocks leaf spread of u_part3"),
-        ("clocks, top's tree 12 ps late", clock_inputs(late={"top": 12.0}), 1, "FAIL clocks top's tree +12.0 ps"),
-        ("clocks, top's tap missing", (good[0], no_top_tap), 1, "FAIL clocks tap of top not found"),
-        ("clocks, no sinks file", (None, good[1]), 1, "FAIL clocks: no flat timing"),
-    ]
-
-
-# ------------------------------------------------------------------------
-# Flat timing report
-# ------------------------------------------------------------------------
-
-def flat_figures(setup=10.0, hold=5.0, unannotated=0):
-    return (f"cells 100\nregisters 10\nunannotated_drivers {unannotated}\npartly_annotated_drivers 0\n"
-            f"setup_wns {setup}\nsetup_tns 0.0\nhold_wns {hold}\nhold_tns {min(hold, 0.0)}\n")
-
-
-def run_flat(folder, figures):
-    for path in folder.glob("*_*.txt"):
-        path.unlink()
-    for name, text in figures.items():
-        (folder / f"{name}.txt").write_text(text)
-    return subprocess.run([sys.executable, str(HERE / "flat_report.py"), "--figures", str(folder),
-                           "--report", str(folder / "flat.rpt")], capture_output=True, text=True)
-
-
-def flat_cases():
-    clean = {f"{corner}_{mode}": flat_figures() for corner in ("SS", "FF") for mode in ("func", "shift")}
-    hold_miss = dict(clean, FF_func=flat_figures(hold=-2.0))
-    setup_miss = dict(clean, SS_shift=flat_figures(setup=-1.0))
-    unannotated = dict(clean, SS_func=flat_figures(unannotated=3))
-    missing = {name: text for name, text in clean.items() if name != "FF_shift"}
-    return [
-        ("flat timing, clean", clean, 0, "PASS flat timing"),
-        ("flat timing, hold miss at FF", hold_miss, 1, "FAIL flat timing FF func hold"),
-        ("flat timing, setup miss in shift", setup_miss, 1, "FAIL flat timing SS shift setup"),
-        ("flat timing, drivers without parasitics", unannotated, 1, "FAIL flat timing SS func: 3 drivers"),
-        ("flat timing, one session missing", missing, 1, "FAIL flat timing FF shift: no figures"),
-    ]
+def run_case(kind, case, scratch):
+    script, *options = SCRIPTS[kind]
+    return subprocess.run([sys.executable, str(HERE / script), *options, "--figures", str(CASES / kind / case),
+                           "--report", str(scratch / f"{kind}_{case}.rpt")], capture_output=True, text=True)
 
 
 def main():
     passed = failed = 0
-    with tempfile.TemporaryDirectory() as scratch:
-        folder = pathlib.Path(scratch)
-        results = [(name, run_clock(folder, *inputs), code, verdict)
-                   for name, inputs, code, verdict in clock_cases()]
-        results += [(name, run_flat(folder, inputs), code, verdict)
-                    for name, inputs, code, verdict in flat_cases()]
-    for name, result, code, verdict in results:
-        lines = result.stdout.splitlines()
-        ok = result.returncode == code and any(line.startswith(verdict) for line in lines)
-        if ok:
-            passed += 1
-        else:
-            failed += 1
-            seen = next((line for line in lines if line.startswith(("PASS", "FAIL"))), result.stderr.strip()[-200:])
-            print(f"  expected exit {code} and '{verdict}', got exit {result.returncode}: {seen}")
+
+    def record(ok, name, note=None):
+        nonlocal passed, failed
+        if note and not ok:
+            print(f"  {note}")
         print(f"{'PASS' if ok else 'FAIL'} {name}")
+        passed += ok
+        failed += not ok
+
+    # The committed sets must be what the generator writes
+    generator = subprocess.run([sys.executable, str(CASES / "make_cases.py"), "--check"],
+                               capture_output=True, text=True)
+    record(generator.returncode == 0, "cases equal to their generator",
+           (generator.stdout + generator.stderr).strip()[-400:])
+
+    # Every case folder has an expectation, and every expectation a folder
+    listed = {(kind, case) for kind, case, _, _ in EXPECTED}
+    found = {(kind, path.name) for kind in SCRIPTS for path in (CASES / kind).glob("*") if path.is_dir()}
+    for kind, case in sorted(found - listed):
+        record(False, f"{kind} {case}", "case folder without an expectation")
+    for kind, case in sorted(listed - found):
+        record(False, f"{kind} {case}", "no case folder")
+
+    with tempfile.TemporaryDirectory() as folder:
+        scratch = pathlib.Path(folder)
+        for kind, case, code, verdicts in EXPECTED:
+            if (kind, case) not in found:
+                continue
+            result = run_case(kind, case, scratch)
+            lines = result.stdout.splitlines()
+            absent = [verdict for verdict in verdicts if not any(line.startswith(verdict) for line in lines)]
+            ok = result.returncode == code and not absent
+            seen = [line for line in lines if line.startswith(("PASS", "FAIL"))] or [result.stderr.strip()[-200:]]
+            record(ok, f"{kind} {case}",
+                   f"expected exit {code} and {absent or verdicts}, got exit {result.returncode}: {seen}")
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
