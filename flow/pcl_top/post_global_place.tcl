@@ -40,12 +40,8 @@ foreach blockage [$block getBlockages] {
 # With the input stage's cells packed up to the corners, the gcells at
 # the corner of u_part1 ran out of tracks on M2 and M3. No cell stands
 # within CORNER_KEEPOUT um of each corner, in the channel or in the
-# column. The end caps and taps there stay, and the keep-outs fill the
-# rows around them. Keep-outs that started beyond them over their whole
-# height left strips 1.1 and 1.9 um wide along the partitions' edges in
-# the channel. About 100 input-stage cells settled in the one beside
-# u_part0 and u_part1, 18 of them driving u_part0's kin_key down past its
-# corner, where the hop to u_part1 climbs.
+# column. Each keep-out starts beyond the end caps and taps along the
+# column's edge, which stay.
 set keep [expr {round($::env(CORNER_KEEPOUT) * [$block getDbUnitsPerMicron])}]
 set channel_low  [expr {[$die yMin] + $side}]
 set channel_high [expr {[$die yMax] - $side}]
@@ -58,60 +54,22 @@ foreach x [list $column_left $column_right] {
         # One keep-out on each side of the partition's edge, in the channel
         # and in the column
         foreach {y_low y_high} [list [expr {$y - 2 * $keep}] $y $y [expr {$y + 2 * $keep}]] {
-            set boxes {}
-            set cuts [list $y_low $y_high]
+            set low  $x_low
+            set high $x_high
             foreach inst $fixed {
                 set box [$inst getBBox]
-                if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} {
+                if {[$box xMax] <= $low || [$box xMin] >= $high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} {
                     continue
                 }
-                lappend boxes $box
-                lappend cuts [expr {max($y_low, [$box yMin])}] [expr {min($y_high, [$box yMax])}]
-            }
-            set cuts [lsort -integer -unique $cuts]
-
-            # Free spans of each band between the fixed cells' edges
-            set open {}
-            foreach band_low [lrange $cuts 0 end-1] band_high [lrange $cuts 1 end] {
-                set spans {}
-                foreach box $boxes {
-                    if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
-                        lappend spans [list [$box xMin] [$box xMax]]
-                    }
-                }
-                set from $x_low
-                foreach span [lsort -integer -index 0 $spans] {
-                    lassign $span span_low span_high
-                    if {$span_low > $from} {
-                        lappend open [list $from [expr {min($span_low, $x_high)}] $band_low $band_high]
-                    }
-                    set from [expr {max($from, $span_high)}]
-                }
-                if {$from < $x_high} {
-                    lappend open [list $from $x_high $band_low $band_high]
-                }
-            }
-
-            # Spans of adjacent bands merged where they line up
-            set merged [dict create]
-            foreach span $open {
-                lassign $span low high bottom top
-                set key [list $low $high]
-                if {[dict exists $merged $key] && [lindex [dict get $merged $key] end 1] == $bottom} {
-                    set rises [dict get $merged $key]
-                    lset rises end 1 $top
-                    dict set merged $key $rises
+                if {$x == $column_left} {
+                    set low [expr {max($low, [$box xMax])}]
                 } else {
-                    dict lappend merged $key [list $bottom $top]
+                    set high [expr {min($high, [$box xMin])}]
                 }
             }
-            dict for {key rises} $merged {
-                lassign $key low high
-                foreach rise $rises {
-                    lassign $rise bottom top
-                    odb::dbBlockage_create $block $low $bottom $high $top
-                    incr corners
-                }
+            if {$high - $low >= $keep / 2} {
+                odb::dbBlockage_create $block $low $y_low $high $y_high
+                incr corners
             }
         }
     }
