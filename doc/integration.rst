@@ -87,6 +87,25 @@ the south edge. Both are free running. ``rst_n`` and ``hresetn`` are
 synchronized inside the block on both edges, so they may change at any
 time. The sections on reset in the Specification give what each does.
 
+An H-tree carries ``clk`` from its pin to five taps, each partition's
+``clk`` pin and the root of the top's own tree, as the Specification
+describes in section 10. These files build it and report on it.
+
+=============================  ==============================================  ======================
+Item                           File                                            Target
+=============================  ==============================================  ======================
+H-tree script                  ``flow/pcl_top/htree.tcl``, run before the      ``make top``
+                               tree step by ``flow/pcl_top/pre_cts.tcl``
+Settings                       ``flow/pcl_top/clock.mk``, H-tree section
+Tap arrival report, SS         ``build/pcl_top/tap_arrival.rpt``               ``make tap-report-top``
+Tap arrival report, FF         ``build/pcl_top/tap_arrival_fast.rpt``          ``make tap-report-top``
+=============================  ==============================================  ======================
+
+The report gives the late arrival at each tap on the routed layout with
+extracted parasitics and derates, each partition's internal latency from
+its timing view, the spread of the five taps, the top's tree against the
+partitions' and the largest insertion. ``make top`` writes both reports.
+
 6 Scan
 ======
 
