@@ -163,3 +163,46 @@ Register to ``hit_*`` port                      315           145
 as data. ``scan_en`` is static in functional use. The flow times mode
 ``func`` with it free, bounded by a 840 ps maximum delay, and sign-off holds
 it at 0 in ``func`` and at 1 in ``shift``.
+
+6 Boundary slack in flat timing
+===============================
+
+``make check-budgets`` reads, from flat timing of the assembled block in
+mode ``func``, the worst slack of the paths through each port group of
+every copy, setup at SS and hold at FF, and fails on a negative one. The
+key output of ``u_part3`` drives nothing. This table gives the figures of
+the layouts of release 1.0, in ps.
+
+=========  =========  =======  =======  =======  =======  =======  =======  =======  =======
+Group      Budget     Setup    Setup    Setup    Setup    Hold     Hold     Hold     Hold
+           max / min  u_part0  u_part1  u_part2  u_part3  u_part0  u_part1  u_part2  u_part3
+=========  =========  =======  =======  =======  =======  =======  =======  =======  =======
+kin        420 / 0    375.1    337.9    334.6    347.3    62.7     104.9    103.3    102.3
+gen        500 / 0    444.5    376.4    383.7    440.6    67.3     84.4     80.0     67.3
+wr         500 / 0    189.3    105.4    102.7    168.1    72.4     145.0    145.0    78.2
+rst_n      500 / 0    255.2    150.1    146.6    251.9    178.2    223.7    226.4    180.7
+scan_in    500 / 0    388.5    118.9    131.1    386.7    26.4     177.0    179.1    27.4
+kout       440 / -30  337.9    334.6    347.3    unused   104.9    103.3    102.3    unused
+hit        500 / -30  143.3    120.3    99.7     92.1     136.8    62.5     63.3     137.0
+scan_out   500 / -30  468.0    473.7    465.1    483.3    69.7     66.5     69.2     66.4
+=========  =========  =======  =======  =======  =======  =======  =======  =======  =======
+
+A session of the signed-off partition alone with these budgets gave the
+worst slack of each group for comparison. Against it, the setup budgets
+of the key and of ``gen`` are conservative by 180 to 290 ps at every copy,
+and those of ``wr_*`` and the hits by 15 to 55 ps, which is where the
+partition's own worst paths lie. The key budgets stay as they are, since
+they follow from the hop rule of section 3 and no path inside the
+partition is limited by them. The input hold budget of 0 ps is
+conservative by 38 to 51 ps on the key, ``gen`` and ``wr_*`` from the
+top, which costs the partition hold cells on those inputs, and the
+``scan_in`` budget is about 5 ps optimistic at ``u_part0`` and
+``u_part3``, where the top's port buffer drives the pin directly. Flat
+timing still leaves +26.4 ps there.
+
+A partition built with the key and top inputs at +20 ps, ``scan_in`` at
+-10 ps and the key output at -45 ps had 137 fewer hold cells (6.7% of its
+cell area against 7.3%), but the top rebuilt on it left the crossing
+gcell one track over capacity, with its tree 26.7 ps wide before routing.
+The budgets of section 5 therefore stand for release 1.0, and the change
+is listed as open.
