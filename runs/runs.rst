@@ -32,4 +32,8 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-21  pcl_top   a5509e5     GRT, R2       n/a        n/a        n/a       1         n/a    n/a         2026-12-21-reserves.rst
 2026-12-21  pcl_part  1d50852     release       +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-reserves.rst
 2026-12-21  pcl_top   1d50852     release       +29.0      0          +8.6      0         0      3,313 um2   2026-12-21-reserves.rst
+2026-12-21  pcl_top   992c6f5     routed, C1    +20.5      0          +4.4      0         0      3,352 um2   2026-12-21-closure.rst
+2026-12-21  pcl_top   scratch     GRT, C3       n/a        n/a        n/a       1         n/a    n/a         2026-12-21-closure.rst
+2026-12-21  pcl_part  60540e8     sign-off      +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-closure.rst
+2026-12-21  pcl_top   5eaecce     sign-off, C2  +44.4      0          +11.1     0         0      3,302 um2   2026-12-21-closure.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
