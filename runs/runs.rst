@@ -36,4 +36,6 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-21  pcl_top   scratch     GRT, C3       n/a        n/a        n/a       1         n/a    n/a         2026-12-21-closure.rst
 2026-12-21  pcl_part  60540e8     sign-off      +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-closure.rst
 2026-12-21  pcl_top   5eaecce     sign-off, C2  +44.4      0          +11.1     0         0      3,302 um2   2026-12-21-closure.rst
+2026-12-21  pcl_part  2b02462     release 1.0   +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-release-1.0.rst
+2026-12-21  pcl_top   2b02462     release 1.0   +44.4      0          +11.1     0         0      3,302 um2   2026-12-21-release-1.0.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================

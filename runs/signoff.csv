@@ -15,16 +15,16 @@ pcl_part,timed_endpoints,20962
 pcl_part,wire_length_um,804947
 pcl_top,bench_latency_cycles,19
 pcl_top,bench_lookups_per_cycle,1
-pcl_top,cell_area_um2,3313.25
+pcl_top,cell_area_um2,3302.22
 pcl_top,core_area_um2,300809
 pcl_top,die_area_um2,300809
 pcl_top,excepted_endpoints,1116
 pcl_top,exceptions,10
-pcl_top,hold_slack_ns,0.008558
+pcl_top,hold_slack_ns,0.011088
 pcl_top,max_delays_ns,0.84
 pcl_top,period_ns,0.84
-pcl_top,power_mw,589.331
-pcl_top,setup_slack_ns,0.028993
+pcl_top,power_mw,589.072
+pcl_top,setup_slack_ns,0.044429
 pcl_top,synth_cells,11534
 pcl_top,timed_endpoints,26668
-pcl_top,wire_length_um,380317
+pcl_top,wire_length_um,378728

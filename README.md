@@ -20,19 +20,33 @@ built as a log-depth prefix OR with a parallel encoder (Specification,
 sections 4.1 and 13); scan, hold cells and repair then add about 6,400
 cells to each.
 
-**Status: release candidate 1.0.** The partition gives SIGNOFF PASS in
-its whole sign-off run with the outline goal judged, and the top's new
-layout passed every sign-off check but one in a run started beside the
-partition's, whose report it could not read at the time (see the closure
-record). Flat timing across both levels meets at SS and FF in both modes,
-and every one of the project's own checks passes. The figures come from
-the runs recorded in `runs/2026-12-21-closure.rst`, on the layouts built
-by the scripts of commit 5eaecce: the partition's layout is unchanged
-since commit e56345d, and the top's was rebuilt with its scan chains
-balanced. Later commits change documents, records and the report script
-of those records only. The release run, `make signoff` from a clean
-clone with both levels in turn and the sign-off command's release mode,
-judges this commit. The RTL is frozen at commit 46c23bf.
+**Status: signed off, release 1.0.** Both levels give SIGNOFF PASS in the
+whole run of `make signoff` from a clean clone of the release commit and
+in the sign-off command's release mode, with the outline goals judged.
+Flat timing across both levels meets at SS and FF in both modes, and
+every one of the project's own checks passes. The figures come from that
+release run of commit 2b02462 (`runs/2026-12-21-release-1.0.rst`), whose
+layouts are byte-equal to those of the closure runs
+(`runs/2026-12-21-closure.rst`). Later commits change records and
+documents only. The RTL is frozen at commit 46c23bf.
+
+## Release 1.0
+
+Release 1.0 is commit 2b02462. From a clean clone of it, `make signoff`
+rebuilt both levels from RTL to GDS and passed every step: SIGNOFF PASS
+for `pcl_part` (28 checks) and `pcl_top` (29), flat timing, the clocks at
+SS and FF, the budgets, the cell checks, the stand-alone constraints and
+their read-back, the four-state run and the scan shift of every chain.
+`signoff run --release` then gave SIGNOFF PASS at both levels with the
+same figures. Every figure in the table below comes from those runs.
+
+It closes the balanced scan chains (ten `clk` chains of 1,627 flops),
+the clock targets at both corners, the outline goals, the stand-alone
+constraints of each level and mode, the clock deliverables and the
+budgets against flat timing. It leaves open the items listed under Open
+items: the routing reserve on M3 at the centre crossing, the partition's
+hold budgets, the thin margins and the SRAM estimates. Later work must
+leave this release buildable with the same make targets.
 
 ## Targets and results
 
@@ -43,7 +57,7 @@ OCV for setup, and at FF for hold. The clock targets hold at both corners.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup / hold, partition | 0 | +52.6 ps SS / +12.4 ps FF | sign-off of pcl_part |
-| Core clock, setup / hold, top | 0 | +44.4 ps SS / +11.1 ps FF | sign-off of pcl_top, layout C2 |
+| Core clock, setup / hold, top | 0 | +44.4 ps SS / +11.1 ps FF | sign-off of pcl_top |
 | Flat timing, func, setup / hold | 0 | +45.6 ps SS / +11.6 ps FF | `make check-flat-timing` |
 | Flat timing, shift (100 MHz), setup / hold | 0 | +223.7 ps SS / +11.6 ps FF | `make check-flat-timing` |
 | Insertion, clk pin to every flop and SRAM | 595 ps | 453.4 ps SS, 307.6 ps FF | `make check-clocks` |
@@ -60,7 +74,7 @@ OCV for setup, and at FF for hold. The clock targets hold at both corners.
 | Key hops between partitions (derived bound) | 76 um | 49.2, 40.9, 46.0 um | `make check-cells-top` |
 | Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met; both rails on M8 and M9 | sign-off, `make check-cells-top` |
 | Static IR drop, partition share | 1% | 0.51% | sign-off of pcl_part |
-| Static IR drop, top share | 2% | judged in the release run (VDD 1.27%, VSS 1.35% on the layout of e56345d) | sign-off of pcl_top |
+| Static IR drop, top share | 2% | VDD 1.27%, VSS 1.35% | sign-off of pcl_top |
 | Throughput | 1 key per cycle | 1.000 | bench, `+test=workload` |
 | Latency, key accepted to result valid | 22 cycles | 19 | bench, `+test=workload` |
 | Cells, partition (synthesized) | 44,000 | 13,373 | sign-off of pcl_part |
@@ -153,9 +167,7 @@ review table; the reference model, RTL and both benches (mutants and
 coverage at 100%, control mutants 95% and 100%); constraints by mode, the
 stand-alone constraints of each level and mode with their read-back, and
 the partition budgets against flat timing; both levels from RTL to GDS
-with their views, the partition giving SIGNOFF PASS with its outline goal
-met and the top passing every check of its sign-off run but the levels
-check that its run order missed;
+with their views, each giving SIGNOFF PASS with the outline goals met;
 scan chains balanced at 1,627 flops and flushed on the final netlists;
 the top's IR drop; the key hops; logic kept out of the channels; the clock
 targets at SS and FF and the skew shares at SS; equivalence of the routed
