@@ -233,7 +233,7 @@ no judgement of the partition's GDS, and its power and IR figures (38.2
 mW, 0.94%) left out the partitions' own power. That run is therefore not
 taken as the top's sign-off, and its record was not kept. The top's
 sign-off of this layout is the release run, where ``make signoff`` runs
-the levels one after the other.
+the levels one after the other (Release 1.0: runs, section 1).
 
 ``make checks`` on layout C2, in the scratch copy of commit 5eaecce, passed
 every check: flat timing (SS func setup +45.6 ps, FF func hold +11.6 ps,

@@ -47,7 +47,8 @@ that the flat timing step had just written, so they took no time of
 their own.
 
 The rebuilt layouts are byte-equal to those of the closure runs (layout
-C2 of runs/2026-12-21-closure.rst): the final DEF, netlist and SPEF of
+C2 of the record Closure margins: outline, clocks at FF, paths, scan,
+reserve): the final DEF, netlist and SPEF of
 both levels compare equal, and the partition's equal those of commit
 e56345d.
 
