@@ -65,7 +65,7 @@ OCV for setup, and at FF for hold. The clock targets hold at both corners.
 | Arrival at the five taps | within 20 ps | 3.7 ps SS, 12.5 ps FF | `make check-clocks` |
 | Leaf spread in each tree (share of the skew, at SS) | 25 ps | 22.6 ps worst, top 19.8 ps | `make check-clocks` |
 | Top's tree against the partitions' mean (share, at SS) | 10 ps | -6.4 ps (FF +17.3 ps, not a limit) | `make check-clocks` |
-| Scan chains, longest against the clk chains' mean | within 10% | 1,627 flops in each of the ten clk chains | scan shift simulation of the top |
+| Scan chains, longest clk chain against their mean (project goal) | within 10% | 1,627 flops in each of the ten clk chains | scan shift simulation of the top |
 | Hold buffers, share of cell area | under 10% | 7.3% partition, 0.7% top | `make check-cells-part`, `check-cells-top` |
 | SLVT share of cells | 32% | 6.6% partition, 17.5% top | `make check-cells-part`, `check-cells-top` |
 | Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | sign-off of pcl_part |
