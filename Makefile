@@ -13,11 +13,12 @@ all: test
 # RTL lint
 # ------------------------------------------------------------------------
 
-# The top's feed points in its sign-off configuration must match their
+# The top's feed points in its sign-off configurations must match their
 # generator.
 lint:
 	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
 	scripts/bump_sources.py signoff/pcl_top.toml --check
+	scripts/bump_sources.py signoff/pcl_top_eco1.toml --check
 
 # The report scripts of the project's own checks, on the made-up good and
 # bad figure sets in tests/cases: each bad set must give its miss.
@@ -36,6 +37,25 @@ image-block: $(BUILD)/pcl_top/final.gds
 	  -rd image=doc/images/pcl_block.png -rd width=600
 
 # ------------------------------------------------------------------------
+# ECO 1 sources
+# ------------------------------------------------------------------------
+
+# Release 1.1 is release 1.0 with the patches of eco/ applied to a copy of
+# its sources. Files whose content is unchanged keep their dates, so that
+# only what a patch touches is made again.
+ECO1_SRC     = $(BUILD)/eco1/src
+ECO1_PATCHES = eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
+	cp -r rtl model tb sim $(ECO1_SRC).new/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).new < $$patch || exit 1; done
+	rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC).new
+
+# ------------------------------------------------------------------------
 # Tool commands (simulation, synthesis, layout, equivalence)
 # ------------------------------------------------------------------------
 
@@ -46,3 +66,4 @@ include tools/scan_top.mk
 include tools/checks.mk
 include tools/ci.mk
 include tools/sdc.mk
+include tools/eco.mk
