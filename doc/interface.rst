@@ -240,6 +240,8 @@ ERROR        two cycles, ``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1
              with ``hresp`` 1
 ===========  ======================================================================
 
+``hrdata`` is not defined in a read answered with ERROR.
+
 Every transfer completes with zero wait states, except in these two cases:
 
 - A write to a staging word or ``TARGET`` while the request of a commit is
@@ -253,16 +255,23 @@ Every transfer completes with zero wait states, except in these two cases:
 
 The registers are at these offsets within the 4 KB window of ``haddr``.
 
-=================  ================  ========  ===========  ==============================================
+=================  ================  ========  ===========  ======================================================
 Offset             Name              Access    Reset        Description
-=================  ================  ========  ===========  ==============================================
+=================  ================  ========  ===========  ======================================================
 0x000 to 0x01C     STAGE0 to STAGE7  RW        not reset    staging word *w* at 0x000 + 4 *w*
 0x020              TARGET            RW        not reset    target of the next commit
 0x024              COMMIT            WO        —            a write of any value commits, reads 0
 0x028              STATUS            RO, W1C   see fields   handshake and core reset state
-0x02C              INFO              RO        constant     build parameters
-0x030 to 0xFFC     —                 RAZ/WI    —            reads 0, writes ignored, OKAY
-=================  ================  ========  ===========  ==============================================
+0x02C              INFO              RO        constant     register block revision and build parameters
+0x030 to 0xFFC     —                 —         —            ERROR in release 1.1, RAZ/WI and OKAY in release 1.0
+=================  ================  ========  ===========  ======================================================
+
+The map is that of release 1.1. Every transfer to an offset without a
+register, read or write, gets the ERROR response, and nothing is written or
+committed. In release 1.0 these offsets read 0, ignore writes and answer
+OKAY. The change reports a stray software access on the bus instead of
+ignoring it, and ``INFO.REVISION`` (section 7.6) lets software tell the two
+releases apart. The releases differ in nothing else.
 
 7.1 STAGE0 to STAGE7
 --------------------
@@ -351,9 +360,14 @@ word may or may not have been written, and software commits it again.
 7.6 INFO
 --------
 
-``INFO`` is a constant. Bits [3:0] hold ``HIT_STAGES``, which is 8 as
-planned and 6 or 7 when the partition is built with fewer stages. Bits
-[31:4] read 0.
+``INFO`` is a constant with the fields of this table. Bits [31:8] read 0.
+
+======  ============  ==========================================================================
+Bits    Field         Value
+======  ============  ==========================================================================
+[3:0]   HIT_STAGES    8 as planned, 6 or 7 when the partition is built with fewer stages
+[7:4]   REVISION      revision of the register block, 0 in release 1.0 and 1 in release 1.1
+======  ============  ==========================================================================
 
 8 Commit from software
 ======================
@@ -427,8 +441,10 @@ resource, and in the other cases that a testbench must check.
    * - ``COMMIT`` with TABLE 0 and SLICE 18 or more
      - ERROR at once, nothing committed, ``BUSY`` unchanged. The ``TARGET``
        write that stored the value was answered OKAY.
-   * - Unmapped address (0x030 to 0xFFC)
-     - Reads return 0, writes are ignored, OKAY with no wait state.
+   * - Transfer to an offset without a register (0x030 to 0xFFC)
+     - In release 1.1, ERROR for a read or a write, and nothing is written
+       or committed. In release 1.0, a read returns 0, a write is ignored,
+       and both get OKAY with no wait state.
    * - Read of ``COMMIT``
      - Returns 0, OKAY, nothing committed.
    * - Write to ``STATUS`` bits 0 and 2, or to ``INFO``

@@ -472,8 +472,8 @@ The following are undefined, and nothing may depend on them:
 - an SRAM's ``rd_out`` after an edge at which it was not read, which every
   consumer masks,
 - ``res_data`` while ``res_valid`` is low, ``hrdata`` outside the last cycle
-  of a read, and a partition's ``kout_key`` and hit outputs while their
-  valid bit is low,
+  of a read and in a read answered with ERROR, and a partition's
+  ``kout_key`` and hit outputs while their valid bit is low,
 - the word of a commit that set ``LOST``, which may or may not be written,
 - every table and the key-bit selection after scan shift.
 
@@ -799,3 +799,28 @@ both modes at SS and FF. Coverage and mutants are part of the checks of
 every landing. From here on, a change to the RTL needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason.
+
+17 Releases
+===========
+
+Release 1.0 is built from the RTL frozen in section 16. Release 1.1
+changes only the AHB register block, as this table gives. Ports, port
+timing, the key and result links, the tables and the other registers are
+the same in both.
+
+================================  ===============================================  ====================================
+Item                              Release 1.0                                      Release 1.1
+================================  ===============================================  ====================================
+Transfer to 0x030 to 0xFFC        a read returns 0, a write is ignored, OKAY       ERROR, nothing written or committed
+``INFO`` bits [7:4] (REVISION)    0                                                1
+================================  ===============================================  ====================================
+
+With the new response a stray software access is reported on the bus
+instead of being ignored, and the revision lets software tell the two
+releases apart. The Sanicle-PCL Interface document gives both in its
+register map (section 7) and its special cases (section 9).
+
+Release 1.1 is made as ECO 1 on the routed layout of release 1.0. Its RTL
+change to ``pcl_ahb_regs`` is applied to a copy of the sources, and the RTL
+of release 1.0 stays as it is, so that the build still makes release 1.0's
+layout.
