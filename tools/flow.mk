@@ -40,12 +40,12 @@ space := $(empty) $(empty)
 comma := ,
 yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(strip $(1)),'$(item)'))
 
-# $(call synthesize,top,build folder,sdc,macro libraries,black boxes,sources,resets,kept modules)
+# $(call synthesize,top,build folder,sdc,macro libraries,black boxes,sources,resets,kept modules[,include folder])
 define synthesize
 	@mkdir -p $(2)
 	rm -rf $(2)/stages
 	set -o pipefail; $(GATESYN) tools/synth.tcl -top $(1) -out $(2)/synth.v -stages $(2)/stages \
-	  -sdc $(3) -sdc_dir $(SIGNOFF_SDC_DIR) -include rtl -threads $(THREADS) \
+	  -sdc $(3) -sdc_dir $(SIGNOFF_SDC_DIR) -include $(or $(9),rtl) -threads $(THREADS) \
 	  $(foreach lib,$(SLOW_CELL_LIBS) $(4),-lib $(lib)) \
 	  $(foreach box,$(5),-blackbox $(box)) \
 	  $(foreach reset,$(7),-reset $(reset)) \
@@ -55,7 +55,7 @@ define synthesize
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(2)/synth.log
 endef
 
-# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs[,variable]]])
+# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs[,variable[,include folder]]]])
 # The netlist is synthesis's, with its stages as hints, unless another one is
 # given. eqcheck refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. A netlist
@@ -66,7 +66,7 @@ endef
 define equivalence
 	rm -rf $(2)/$(or $(8),eqcheck)
 	mkdir -p $(2)/$(or $(8),eqcheck)/in
-	$(GATESYN) ref --top $(1) -I rtl \
+	$(GATESYN) ref --top $(1) -I $(or $(12),rtl) \
 	  $(foreach lib,$(SLOW_CELL_LIBS) $(3),--lib $(lib)) \
 	  $(foreach box,$(4),--blackbox $(box)) \
 	  $(foreach port,$(10),--remove-port $(port)) \
