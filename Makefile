@@ -36,6 +36,14 @@ image-block: $(BUILD)/pcl_top/final.gds
 	klayout -zz -r scripts/gds_image.py -rd gds=$< -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \
 	  -rd image=doc/images/pcl_block.png -rd width=600
 
+# The ECO's new cells in red over the wiring of the column, from the ECO
+# top's GDS and its change report
+.PHONY: image-eco1
+image-eco1: $(BUILD)/eco1/final.gds
+	@mkdir -p doc/images
+	klayout -zz -r scripts/eco_image.py -rd gds=$< -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \
+	  -rd changes=$(BUILD)/eco1/eco_changes.rpt -rd image=doc/images/pcl_top_eco1.png -rd width=300
+
 # ------------------------------------------------------------------------
 # ECO 1 sources
 # ------------------------------------------------------------------------

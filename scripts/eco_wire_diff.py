@@ -82,7 +82,7 @@ def main():
                 continue
             if section == 'Routed' and words:
                 rerouted.add(words[0])
-            if section == 'Added' and len(words) == 4:
+            if section == 'Added' and len(words) >= 4:
                 added_cells.append((float(words[2]) * units, float(words[3]) * units))
     if not rerouted or not added_cells:
         sys.exit(f'eco_wire_diff: no rerouted nets or added cells in {args.changes}')

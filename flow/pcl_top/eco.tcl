@@ -346,11 +346,11 @@ set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
 puts $report "ECO: [llength $added] cells added, [llength $removed] removed, [llength $touched] nets routed again"
 puts $report "Run time: [expr {[clock seconds] - $started}] s"
 puts $report ""
-puts $report "Added"
+puts $report "Added (name, cell, lower left x and y, width and height in um)"
 foreach inst $added {
   set box [$inst getBBox]
-  puts $report [format "  %-16s %-24s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  puts $report [format "  %-16s %-24s %8.3f %8.3f %6.3f %6.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box dx] / 1000.0}] [expr {[$box dy] / 1000.0}]]
 }
 puts $report ""
 puts $report "Removed"
