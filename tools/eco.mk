@@ -151,20 +151,24 @@ eco1-scan-sim:
 # Hand-off views and project checks of the ECO top
 # ------------------------------------------------------------------------
 
-.PHONY: eco1-views eco1-checks eco1
+.PHONY: eco1-views eco1-sdc eco1-checks eco1
 
 # LEF and Liberty for each corner as for release 1.0; the GDS, netlist and
 # SPEF are the layout's own, and the SDC comes from eco1-checks.
 eco1-views: $(ECO1_FINAL).odb
 	$(MAKE) --no-print-directory views-top TOP_FINAL=$(ECO1_FINAL) TOP_BUILD=$(ECO1_BUILD)
 
-# Release 1.0's checks, on the ECO top beside the unchanged partition
+# Release 1.0's checks, on the ECO top beside the unchanged partition. The
+# stand-alone constraints of both levels are written to $(ECO1_BUILD)/sdc.
 ECO1_CHECK_VARS = CHECKS_BUILD=$(ECO1_BUILD)/checks SDC_OUT=$(ECO1_BUILD)/sdc TOP_FINAL=$(ECO1_FINAL) \
                   CHECK_TOP_DEF=$(ECO1_FINAL).def CHECK_TOP_NETLIST=$(ECO1_FINAL).v \
                   CHECK_TOP_SPEF_SS=$(ECO1_FINAL).spef CHECK_TOP_SPEF_FF=$(ECO1_FINAL).spef
 
 eco1-checks:
 	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+
+eco1-sdc:
+	$(MAKE) --no-print-directory sdc-top $(ECO1_CHECK_VARS)
 
 # Everything of the ECO from the routed top of release 1.0
 eco1: eco1-synth eco1-eqcheck eco1-layout eco1-eqcheck-final eco1-report eco1-endpoints eco1-wires \
