@@ -28,3 +28,18 @@ pcl_top,setup_slack_ns,0.044429
 pcl_top,synth_cells,11534
 pcl_top,timed_endpoints,26668
 pcl_top,wire_length_um,378728
+pcl_top_eco1,bench_latency_cycles,19
+pcl_top_eco1,bench_lookups_per_cycle,1
+pcl_top_eco1,cell_area_um2,3308.26
+pcl_top_eco1,core_area_um2,300809
+pcl_top_eco1,die_area_um2,300809
+pcl_top_eco1,excepted_endpoints,1116
+pcl_top_eco1,exceptions,10
+pcl_top_eco1,hold_slack_ns,0.010943
+pcl_top_eco1,max_delays_ns,0.84
+pcl_top_eco1,period_ns,0.84
+pcl_top_eco1,power_mw,589.092
+pcl_top_eco1,setup_slack_ns,0.03983
+pcl_top_eco1,synth_cells,11539
+pcl_top_eco1,timed_endpoints,26668
+pcl_top_eco1,wire_length_um,382403
