@@ -10,8 +10,10 @@ Release 1.1 answers every AHB transfer to an offset without a register
 with ERROR, and ``INFO`` bits [7:4] give the register block's revision
 (Interface, sections 7 and 9; Specification, section 17). The change was
 made as ECO 1 on the routed top of release 1.0, rebuilt unchanged by
-``make top``. The partition is not touched. These runs were made at
-commit 6d0a57b on the layouts of that commit, four threads for each step.
+``make top``. The partition is not touched. These runs were made on the
+layouts of commit 6d0a57b, four threads for each step; the second
+sign-off run of the ECO top (section 6) used the bench patch of commit
+6b076fd, which changes no layout.
 
 1 Patch
 =======
