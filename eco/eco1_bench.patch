@@ -1,16 +1,15 @@
 --- a/model/pcl_model.sv
 +++ b/model/pcl_model.sv
-@@ -43,6 +43,29 @@
+@@ -43,6 +43,28 @@
    } result_t;
  
    // ----------------------------------------------------------------------
 +  // Register block revision
 +  // ----------------------------------------------------------------------
-+  // Revision 0 (release 1.0): a transfer to an offset with no register
-+  // reads 0, is ignored as a write and is answered OKAY.
-+  // Revision 1 (ECO 1): such a transfer is answered ERROR and writes and
-+  // commits nothing.
-+  // INFO holds the revision in bits [7:4] and HIT_STAGES in bits [3:0].
++  // In revision 0 (release 1.0) a transfer to an offset without a register
++  // reads 0, ignores a write and is answered OKAY. In revision 1 (release
++  // 1.1) it is answered ERROR and writes and commits nothing. INFO holds
++  // the revision in bits [7:4].
 +  localparam int REVISION   = 1;
 +  localparam int INFO_INDEX = 11;
 +
@@ -126,7 +125,7 @@
  
      // Staging and TARGET read back, also right behind the write
      for (int w = 0; w < 8; w++) begin
-@@ -1465,11 +1506,65 @@
+@@ -1465,11 +1506,72 @@
      reg_read(COMMIT_ADDR, data);
      reg_read(STATUS_ADDR, data);
  
@@ -180,20 +179,27 @@
 +      wait_not_busy();
 +    end
 +
-+    // An unmapped write commits nothing, so BUSY stays low
++    // Each register's offset with one index bit from 3 to 9 inverted,
++    // written and read, then the register itself. A commit from such a
++    // write would show in BUSY.
 +    stage_word(action_word(test_random.below(PARTS), test_random.below(RULES), test_random.word64()));
 +    wait_not_busy();
-+    for (int k = 0; k < 4; k++) begin
-+      bus_queue.push_back(new_write(unmapped_alias(COMMIT_ADDR), test_random.word32()));
-+      x = new_read(STATUS_ADDR);
-+      bus_run(x);
-+      if (x.rdata[0])
-+        fail("BUSY set behind a write to an unmapped offset");
-+    end
++    for (int b = 3; b < 10; b++)
++      for (int r = 0; r <= INFO_INDEX; r++) begin
++        addr = {10'(r) ^ 10'(1 << b), 2'b00};
++        if (offset_mapped(addr))
++          continue;
++        bus_queue.push_back(new_write(addr, test_random.word32()));
++        bus_queue.push_back(new_read(addr));
++        x = new_read(4 * r == COMMIT_ADDR ? STATUS_ADDR : 12'(4 * r));
++        bus_run(x);
++        if (4 * r == COMMIT_ADDR && x.rdata[0])
++          fail($sformatf("BUSY set by a write to offset %h", addr));
++      end
      for (int w = 0; w < 8; w++)
        bus_run(new_read(STAGE_ADDR + 4 * w, test_random.below(2)));
      bus_run(new_read(TARGET_ADDR));
-@@ -1563,6 +1658,7 @@
+@@ -1563,6 +1665,7 @@
          cover_actions(8);
        else begin
          reg_write(STAGE_ADDR + 4 * test_random.below(8), test_random.word32());
@@ -201,7 +207,7 @@
          bus_run(new_read(INFO_ADDR));
        end
        bus_cycles(test_random.below(40));
-@@ -1616,6 +1712,9 @@
+@@ -1616,6 +1719,9 @@
      int          side;
      bit [31:0]   status;
      table_word_t word;
@@ -211,7 +217,7 @@
  
      build_rules(8, 20, 4, 0);
      load_tables();
-@@ -1657,6 +1756,31 @@
+@@ -1657,6 +1763,31 @@
        core_cycles(40);
      end
  
@@ -243,7 +249,7 @@
      // Short resets and commits between sparse keys
      traffic(12, 1, 80);
      for (int k = 0; k < 12; k++) begin
-@@ -1725,27 +1849,38 @@
+@@ -1725,27 +1856,38 @@
      traffic(100, 1, 95);
      core_cycles(60);
  
