@@ -40,4 +40,6 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-21  pcl_top   2b02462     release 1.0   +44.4      0          +11.1     0         0      3,302 um2   2026-12-21-release-1.0.rst
 2026-12-21  pcl_part  6d0a57b     sign-off      +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-eco1.rst
 2026-12-21  pcl_top   6d0a57b     ECO 1, S/O    +39.8      0          +10.9     0         0      3,308 um2   2026-12-21-eco1.rst
+2026-12-21  pcl_part  bd75a27     release 1.1   +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-release-1.1.rst
+2026-12-21  pcl_top   bd75a27     release 1.1   +39.8      0          +10.9     0         0      3,308 um2   2026-12-21-release-1.1.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================

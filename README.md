@@ -21,16 +21,18 @@ built as a log-depth prefix OR with a parallel encoder (Specification,
 sections 4.1 and 13); scan, hold cells and repair then add about 6,400
 cells to each.
 
-**Status: release 1.1 candidate, every check passed on its layouts.**
-Release 1.1 is release 1.0 with one functional ECO on the routed top: a
-transfer to an AHB offset without a register is answered with ERROR, and
-`INFO` bits [7:4] give the revision (Interface, sections 7 and 9). The
-partition is unchanged. The ECO top passed every check of the sign-off
-command, in two runs on the same layout (runs/2026-12-21-eco1.rst), and
-every one of the project's checks. The whole run of `make signoff` from a
-clean clone and the release mode are still to run on the release commit.
-Release 1.0 stays signed off at commit 2b02462 and builds with the same
-targets.
+**Status: signed off, release 1.1.** Release 1.1 is commit bd75a27:
+release 1.0 with one functional ECO on the routed top. A transfer to an
+AHB offset without a register is answered with ERROR, and `INFO` bits
+[7:4] give the revision (Interface, sections 7 and 9). The partition is
+unchanged. From a clean clone of the release commit, `make signoff` passed
+every step: SIGNOFF PASS for `pcl_part` (28 checks) and for the ECO top
+`pcl_top_eco1` (30), and every project check, the four-state run and the
+scan flushes on the ECO layout. `signoff run --release` gave SIGNOFF PASS
+at both levels with the figures of the table below
+(runs/2026-12-21-release-1.1.rst). Release 1.0 stays signed off at commit
+2b02462 and builds with the same targets. Commit 208994b, after the
+release, strengthens the ECO bench only.
 
 ## Release 1.1
 
@@ -53,7 +55,8 @@ patched RTL, resynthesized.
 
 The figures below are those of the delivered design, the ECO top with the
 partition of release 1.0, from the runs of runs/2026-12-21-eco1.rst at
-commit 6d0a57b, whose layouts the later commits rebuild byte for byte.
+commit 6d0a57b. The release-mode runs of commit bd75a27 gave the same
+figures to the last digit printed.
 What changed at the top: setup slack at sign-off fell from +44.4 to
 +39.8 ps on a `res_ready` path that the ECO does not touch, because the
 clock of the register that the input delay refers to arrives 2.2 ps later
@@ -162,6 +165,13 @@ out of the checkout.
 estimates, margins found thin, two changes that were tried and not kept,
 and what ECO 1 left as it is.
 
+- **Bench, short core resets.** Run with other seeds and AHB periods
+  than the twelve sign-off runs, `+test=core_reset +seed=2 +hclk_ns=2.0`
+  fails with `STATUS.LOST reads 0`. Its core resets of 1 to 3 `clk`
+  cycles are shorter than the 6 ns that the interface asks for, and the
+  bench still expects `LOST` set when a commit was accepted just before.
+  The fault is the bench's and is in release 1.0's bench too; none of the
+  sign-off runs reaches it, and it is not mended yet.
 - **ECO 1.** The ECO copies whole fan-in cones, so it adds 93 cells where
   a hand-made patch on the three D pins would need about ten, and its new
   cells stand over 160 um of the column, from the AHB pins to the
