@@ -61,7 +61,8 @@ What changed at the top: setup slack at sign-off fell from +44.4 to
 +39.8 ps on a `res_ready` path that the ECO does not touch, because the
 clock of the register that the input delay refers to arrives 2.2 ps later
 with the new wires beside it; hold moved from +11.1 to +10.9 ps. The
-clocks, the budgets and flat timing moved by less than 1 ps.
+clocks, the budgets and flat timing moved by less than 1 ps. What stays
+open is listed under Open items.
 
 ## Release 1.0
 
