@@ -18,7 +18,6 @@ all: test
 lint:
 	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
 	scripts/bump_sources.py signoff/pcl_top.toml --check
-	scripts/bump_sources.py signoff/pcl_top_eco1.toml --check
 
 # The report scripts of the project's own checks, on the made-up good and
 # bad figure sets in tests/cases: each bad set must give its miss.
@@ -36,32 +35,13 @@ image-block: $(BUILD)/pcl_top/final.gds
 	klayout -zz -r scripts/gds_image.py -rd gds=$< -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \
 	  -rd image=doc/images/pcl_block.png -rd width=600
 
-# The ECO's new cells in red over the wiring of the column, from the ECO
-# top's GDS and its change report
-.PHONY: image-eco1
-image-eco1: $(BUILD)/eco1/final.gds
+# The ECO's new cells in red over the wiring of the column, from an ECO
+# top's GDS and its change report (ECO names it, as in tools/eco.mk)
+.PHONY: image-eco
+image-eco: $(BUILD)/$(ECO)/final.gds
 	@mkdir -p doc/images
 	klayout -zz -r scripts/eco_image.py -rd gds=$< -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \
-	  -rd changes=$(BUILD)/eco1/eco_changes.rpt -rd image=doc/images/pcl_top_eco1.png -rd width=300
-
-# ------------------------------------------------------------------------
-# ECO 1 sources
-# ------------------------------------------------------------------------
-
-# Release 1.1 is release 1.0 with the patches of eco/ applied to a copy of
-# its sources. Files whose content is unchanged keep their dates, so that
-# only what a patch touches is made again.
-ECO1_SRC     = $(BUILD)/eco1/src
-ECO1_PATCHES = eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
-
-.PHONY: eco1-sources
-eco1-sources:
-	rm -rf $(ECO1_SRC).new
-	mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
-	cp -r rtl model tb sim $(ECO1_SRC).new/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).new < $$patch || exit 1; done
-	rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/
-	rm -rf $(ECO1_SRC).new
+	  -rd changes=$(BUILD)/$(ECO)/eco_changes.rpt -rd image=doc/images/pcl_top_$(ECO).png -rd width=300
 
 # ------------------------------------------------------------------------
 # Tool commands (simulation, synthesis, layout, equivalence)

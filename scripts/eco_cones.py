@@ -74,7 +74,7 @@ def main():
     parser.add_argument('netlist', help='synthesized netlist of the patched RTL')
     parser.add_argument('--register', action='append', required=True,
                         help='register whose next state the patch changes (its netlist name)')
-    parser.add_argument('--prefix', default='eco1', help='prefix of new cell and net names')
+    parser.add_argument('--prefix', default='eco', help='prefix of new cell and net names')
     parser.add_argument('--out', required=True, help='Tcl list for the ECO script')
     args = parser.parse_args()
 

@@ -82,9 +82,9 @@ proc tie_net {value} {
   set cell [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}]
   lassign $cell master_name pin
   set index [llength $::added]
-  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] eco1_tie$index]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] ${::env(ECO_PREFIX)}_tie$index]
   lappend ::added $inst
-  set net [odb::dbNet_create $::block eco1_tie${index}_net]
+  set net [odb::dbNet_create $::block ${::env(ECO_PREFIX)}_tie${index}_net]
   [$inst findITerm $pin] connect $net
   return $net
 }
