@@ -33,7 +33,7 @@ CHECK_TOP_LEFS  = $(KIT_LEFS) $(BUILD)/pcl_part/pcl_part.lef \
                   $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: checks check-flat-timing check-clocks check-budgets check-cells-part check-cells-top flat-inputs \
-        signoff signoff-pcl_part signoff-pcl_top signoff-pcl_top_eco1
+        signoff signoff-pcl_part signoff-pcl_top
 
 # ------------------------------------------------------------------------
 # Libraries for flat timing
@@ -160,11 +160,9 @@ checks:
 # ones gave, and the summary lists them all.
 SIGNOFF_CLEAN ?= 1
 SIGNOFF_RUN    = $(CHECKS_BUILD)/signoff
-SIGNOFF_STEPS  = part top eco1 signoff-pcl_part signoff-pcl_top_eco1 eco1-checks eco1-xprop \
-                 scan-sim-part eco1-scan-sim
+SIGNOFF_STEPS  = part top signoff-pcl_part signoff-pcl_top $(CHECK_TARGETS) xprop scan-sim-part scan-sim-top
 
-# Release 1.0's top keeps its own target, outside the run.
-signoff-pcl_part signoff-pcl_top signoff-pcl_top_eco1:
+signoff-pcl_part signoff-pcl_top:
 	signoff run signoff/$(@:signoff-%=%).toml
 
 signoff:
@@ -173,7 +171,7 @@ signoff:
 	  { echo "commit $$(git rev-parse --short HEAD), $$changed files differ from it"; } > $(SIGNOFF_RUN)/checkout.log; \
 	  if [ $$changed -eq 0 ]; then result=PASS; else result=FAIL; fi; \
 	  printf '%-20s %-6s %7s  %s\n' checkout $$result 0s "$$(cat $(SIGNOFF_RUN)/checkout.log)" >> $(SIGNOFF_RUN)/summary.txt
-	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(PART_BUILD) $(TOP_BUILD) $(ECO1_BUILD) $(FLAT_BUILD) $(CHECKS_BUILD)/lib)
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(PART_BUILD) $(TOP_BUILD) $(FLAT_BUILD) $(CHECKS_BUILD)/lib)
 	@mkdir -p $(SIGNOFF_RUN); for step in $(SIGNOFF_STEPS); do \
 	  log=$(SIGNOFF_RUN)/$$step.log; start=$$(date +%s); \
 	  echo "signoff: $$step"; \

@@ -6,7 +6,7 @@ CI_OUT        = $(BUILD)/ci
 CI_PART_DEF   = $(PART_BUILD)/placed.def
 SIGNOFF_CORES = 8
 
-.PHONY: test ci-function-part ci-function-top ci-function-eco1 ci-flow-part ci-floorplan-part \
+.PHONY: test ci-function-part ci-function-top ci-flow-part ci-floorplan-part \
         ci-early-part ci-early-top
 
 # Sign-off's function checks need only the sources; mutants repeat the bench
@@ -18,12 +18,6 @@ ci-function-part:
 ci-function-top:
 	signoff run signoff/pcl_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/top-function
-
-# The ECO's configuration reads the patched copy of the sources.
-ci-function-eco1:
-	$(MAKE) --no-print-directory eco1-sources
-	signoff run signoff/pcl_top_eco1.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/eco1-function
 
 # Synthesis, equivalence and the partition flow through global placement,
 # with its checks of endpoints, constraints, macros and supplies, then the
@@ -46,5 +40,5 @@ ci-early-top: synth-top
 	signoff run signoff/pcl_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/top-early
 
 test:
-	scripts/run_steps.sh lint test-checks xprop sim ci-function-part ci-function-top ci-function-eco1 \
+	scripts/run_steps.sh lint test-checks xprop sim ci-function-part ci-function-top \
 	  ci-flow-part ci-floorplan-part ci-early-part ci-early-top
