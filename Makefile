@@ -17,7 +17,7 @@ all: test
 # generator.
 lint:
 	verilator --lint-only -Wall -Irtl scripts/lint.vlt rtl/*.v sim/*.v --top-module pcl_top
-	scripts/bump_sources.py signoff/pcl_top.toml --check
+	scripts/bump_sources.py signoff/pcl_top.impl.toml --check
 
 # The report scripts of the project's own checks, on the made-up good and
 # bad figure sets in tests/cases: each bad set must give its miss.

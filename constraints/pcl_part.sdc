@@ -17,7 +17,15 @@ if {$mode ni {func shift}} {
 # Clock clk
 # ------------------------------------------------------------------------
 
-set clk_period [expr {$mode eq "shift" ? 10000 : 840}]
+# The core clock's period in func: 769 ps for the 1.30 GHz grade, which
+# the layout is built for. Sign-off against the specification's 1.19 GHz
+# reads the same layout with CLK_PERIOD_PS = 840.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_func $::env(CLK_PERIOD_PS)
+} else {
+    set clk_func 769
+}
+set clk_period [expr {$mode eq "shift" ? 10000 : $clk_func}]
 
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

@@ -17,7 +17,15 @@ if {$mode ni {func shift}} {
 # Clocks clk and hclk
 # ------------------------------------------------------------------------
 
-set clk_period  [expr {$mode eq "shift" ? 10000 : 840}]
+# The core clock's period in func: 769 ps for the 1.30 GHz grade, which
+# the layout is built for. Sign-off against the specification's 1.19 GHz
+# reads the same layout with CLK_PERIOD_PS = 840.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_func $::env(CLK_PERIOD_PS)
+} else {
+    set clk_func 769
+}
+set clk_period  [expr {$mode eq "shift" ? 10000 : $clk_func}]
 set hclk_period [expr {$mode eq "shift" ? 10000 : 2000}]
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
@@ -136,13 +144,13 @@ set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
 # reset in clk and the CORE_RESET flag in hclk. The wire to their first
 # stage is bounded by one clk period; hold is not checked because the
 # synchronizer resolves either outcome.
-set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_func -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous into synchronizers (see the bound above)
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn is asynchronous and reaches only its two-flop synchronizer,
 # bounded the same way as rst_n.
-set_max_delay 840 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay $clk_func -ignore_clock_latency -from [get_ports hresetn]
 # hresetn is asynchronous into a synchronizer (see the bound above)
 set_false_path -hold -from [get_ports hresetn]
 
@@ -154,12 +162,12 @@ set_false_path -hold -from [get_ports hresetn]
 # staging words and target into the write register, whose clock gate opens
 # only on the synchronized request while the staging register is held. The
 # data path is bounded by one clk period, clock latency aside.
-set_max_delay 840 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_func -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Asynchronous clocks, so hold across the crossing has no meaning (see above)
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # clk to hclk: the commit acknowledge into its two-flop synchronizer,
 # bounded the same way.
-set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_func -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Asynchronous clocks, so hold across the crossing has no meaning (see above)
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

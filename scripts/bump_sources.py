@@ -2,15 +2,15 @@
 # ------------------------------------------------------------------------
 # bump_sources.py  Feed points of the top's bump pads
 # ------------------------------------------------------------------------
-"""Write the [power] feed points of signoff/pcl_top.toml.
+"""Write the [power] feed points of signoff/pcl_top.impl.toml.
 
 Each bump is a square pad on M9. It feeds its rail wherever an M9 strap
 of that rail crosses an M8 strap of the same rail under the pad, so each
 pad gives several points. The lines between the two marker comments in
 the configuration are replaced; everything else stays as it is.
 
-    scripts/bump_sources.py signoff/pcl_top.toml          rewrite the block
-    scripts/bump_sources.py signoff/pcl_top.toml --check  fail if it is stale
+    scripts/bump_sources.py signoff/pcl_top.impl.toml          rewrite the block
+    scripts/bump_sources.py signoff/pcl_top.impl.toml --check  fail if it is stale
 """
 
 import sys

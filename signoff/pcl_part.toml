@@ -1,46 +1,9 @@
 # ------------------------------------------------------------------------
-# pcl_part.toml  Sign-off configuration of the partition
+# pcl_part.toml  Sign-off of the partition at the specification's 1.19 GHz
 # ------------------------------------------------------------------------
 
-include = "signoff/pcl_part.limits.toml"
+include = ["signoff/pcl_part.limits.toml", "signoff/pcl_part.impl.toml"]
 design  = "designs/pcl_part.json"
-
-[files]
-synth = "build/pcl_part/synth.v"
-def   = "build/pcl_part/final.def"
-gds   = "build/pcl_part/final.gds"
-
-# ------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------
-
-# Match SRAM; the kit ships only an empty stub, so the project's model
-# stands in (a write replaces the word)
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.v"]
-
-# The top's SRAMs, for the top's testbench in which the partition is tested
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-# ------------------------------------------------------------------------
-# Partition testbench
-# ------------------------------------------------------------------------
-
-# The top's bench never reads hit_valid, so the partition alone is
-# checked as well
-[[extra_bench]]
-top       = "pcl_part_tb"
-files     = ["tb/pcl_part_tb.sv"]
-inc       = ["rtl"]
-timescale = "1ns/1ps"
-plusargs  = ["+seed=1", "+seed=2"]
 
 # ------------------------------------------------------------------------
 # Modes
@@ -50,68 +13,8 @@ plusargs  = ["+seed=1", "+seed=2"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/pcl_part.sdc"]
-vars = { SCAN_EN = "0" }
+vars = { SCAN_EN = "0", CLK_PERIOD_PS = "840" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pcl_part.sdc"]
-
-# ------------------------------------------------------------------------
-# Port budgets
-# ------------------------------------------------------------------------
-
-# Clock, from the H-tree tap
-[[timing.port]]
-name   = ["clk"]
-driver = "BUFx4_ASAP7_75t_R"
-
-# Key from the previous partition, or from the top into partition 0
-[[timing.port]]
-name     = ["kin_*"]
-modes    = ["func"]
-input_ns = [0.0, 0.420]
-
-# Group enables, table write, reset and scan from the top
-[[timing.port]]
-name     = ["gen*", "wr_*", "rst_n", "scan_in*"]
-modes    = ["func"]
-input_ns = [0.0, 0.500]
-
-# Key to the next partition
-[[timing.port]]
-name      = ["kout_*"]
-modes     = ["func"]
-output_ns = [-0.030, 0.440]
-
-# Hits to the merge, and scan out
-[[timing.port]]
-name      = ["hit_*", "scan_out*"]
-modes     = ["func"]
-output_ns = [-0.030, 0.500]
-
-# Every port in shift, and the drivers and loads of all
-[[timing.port]]
-name       = ["*"]
-input_pct  = [0.0, 20.0]
-output_pct = [0.0, 20.0]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 10.0
-
-# ------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
-
-# ------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------
-
-# The SRAM power is the locked figure. With no sources given, each rail is
-# fed over its M6 block pins, where the top's grid joins the partition.
-[power]
-mode = "func"

@@ -1,0 +1,98 @@
+{
+  "top": "pcl_top",
+  "files": [
+    "rtl/pcl_sync2.v",
+    "rtl/pcl_clock_gate.v",
+    "rtl/pcl_sram_match.v",
+    "rtl/pcl_match_and.v",
+    "rtl/pcl_ffc_stage.v",
+    "rtl/pcl_part.v",
+    "rtl/pcl_sram_gsel.v",
+    "rtl/pcl_sram_action.v",
+    "rtl/pcl_ahb_regs.v",
+    "rtl/pcl_commit_ctrl.v",
+    "rtl/pcl_input_stage.v",
+    "rtl/pcl_merge_stage.v",
+    "rtl/pcl_result_fifo.v",
+    "rtl/pcl_top.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.769,
+      "target_ns": 0.769
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcl_tb",
+    "files": [
+      "model/pcl_model.sv",
+      "tb/pcl_tb_pkg.sv",
+      "tb/pcl_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=commit_reset",
+      "+test=overwrite",
+      "+test=partitions",
+      "+test=busy",
+      "+test=traffic +seed=3 +hclk_ns=0.37",
+      "+test=commit_reset +seed=2 +hclk_ns=0.37"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pcl_model.sv",
+  "macros": [
+    "pcl_part",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pcl_top/config.mk",
+    "sdc": [
+      "constraints/pcl_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Customized TCAM Architecture for Multi-Match Packet Classification"
+    ]
+  }
+}

@@ -1,0 +1,20 @@
+# ------------------------------------------------------------------------
+# pcl_part_1300.toml  Sign-off of the partition at the 1.30 GHz grade
+# ------------------------------------------------------------------------
+
+include = ["signoff/pcl_part_1300.limits.toml", "signoff/pcl_part.impl.toml"]
+design  = "designs/pcl_part_1300.json"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+# The flow leaves scan_en free in func; sign-off holds it low there
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcl_part.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcl_part.sdc"]
