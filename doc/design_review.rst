@@ -14,8 +14,12 @@ the plan as input. Concrete cases were worked through it, and each fault is
 reported with the case that shows it (R1 to R14). A second reading of the
 fixed plan found four more (C1 to C4). The plan changes that the layout
 runs called for were read the same way, against the failing run (L1 and
-L2). Every fix is now part of the specification. The table lists each finding with the test or run
-that covers it. Testbench runs are named by their ``+test=`` argument.
+L2). The plan's 1.30 GHz grade for release 1.2 was then reviewed against
+the budgets, limits and mode changes that it brings in, with the
+requirements and the whole plan as input, and six more were found (G1 to
+G6). Every fix is now part of the specification. The table lists each
+finding with the test or run that covers it. Testbench runs are named by
+their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +71,7 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
      - moderate
      - The H-tree gets 240 ps, each partition at most 290 ps and the top 260
        to 290 ps, with 27 ps of derate and 38 ps in reserve. Insertion is read
-       from derated late arrivals.
+       from derated late arrivals. The top's window is narrowed by G6.
      - clock report (flat timing)
    * - R5
      - A result FIFO sized to the 19 results in flight, with a 22-edge credit
@@ -224,3 +228,63 @@ that covers it. Testbench runs are named by their ``+test=`` argument.
        corner, bit by bit in turn and one routing track apart. The hops
        routed to 49.6, 41.0 and 46.7 um, with no overflow.
      - cell checks of the top
+   * - G1
+     - The plan's grade gave the result FIFO twenty slots. With 22 credits
+       and the result register as the FIFO's output register it needs 21.
+       With twenty, the 22nd result accepted under back-pressure has no
+       place, or the rate falls to 21 keys in 22 cycles. The slot count also
+       sets the fanout of ``res_ready`` that the grade has to cut.
+     - minor, serious as written
+     - The plan names 21 slots, which the RTL already had (22 entries with
+       the result register), and the slots' enables are sized for them.
+     - ``+test=backpressure``, which holds ``res_ready`` low until the
+       credits run out, and ``+test=workload`` at one key per cycle, both of
+       the locked testbench
+   * - G2
+     - Registering ``res_ready`` to shorten its path puts a register in the
+       credit loop, which then needs a 23rd credit and FIFO entry. 23 keys
+       are then accepted under back-pressure, and ``key_ready`` rises one
+       cycle later after a result is taken, against the 22 outstanding keys
+       and the credit return that the interface states.
+     - moderate
+     - ``res_ready`` is not registered, and the loop keeps its 22 credits and
+       entries. Its fanout is cut inside the loop instead. Each slot's clock
+       gate opens on the push and the slot's write pointer alone, so
+       ``res_ready`` reaches only the pointers, the fill level and the result
+       register's clock gate.
+     - ``+test=backpressure`` and ``+test=workload`` of the locked
+       testbench, with their credit checks
+   * - G3
+     - Clocked spare flops with tied inputs on no scan chain break full
+       scan, and the shift simulation would not see them.
+     - minor
+     - Spare flops are scan flops with D tied, stitched into the ``clk``
+       chains, and the chain lengths count them.
+     - scan shift simulation through every chain, with the spare flops in
+       the chain lengths (``make scan-sim-part``, ``make scan-sim-top``)
+   * - G4
+     - The plan's rounded partition side of 265 um gives 70,225 um2 against
+       the goal of 66,500 to 69,500 um2, and its die of 570 x 542 um gives
+       308,940 um2 against at most 306,000 um2.
+     - minor
+     - The grade keeps the released outlines, a partition 261.36 um square
+       and a block of 562.68 x 534.60 um.
+     - outline goals of both levels' sign-off configurations
+   * - G5
+     - The plan's IR estimate at 1.30 GHz scaled the SRAM power with the
+       clock, although the specification fixes the SRAM figures of the IR
+       analysis.
+     - minor
+     - Only logic and clock power grow with the clock, by about 9%, so the
+       static drop grows by less than 9% and stays within each level's share.
+     - IR drop check of both sign-offs, with the power that each rests on
+   * - G6
+     - The insertion budget let the top's tree stand up to 30 ps below the
+       partitions' (260 to 290 ps) against its skew share of 10 ps, and
+       20 + 30 + 25 + 40 ps gives 115 ps against the 100 ps limit.
+     - minor
+     - The top's tree stands within 10 ps of the partitions' mean, which is
+       280 to 290 ps in the insertion budget. Release 1.1 already held it
+       6.4 ps from that mean at SS, so only the budget table changed.
+     - clock report at SS and FF on the assembled block
+       (``make check-clocks``)

@@ -19,7 +19,7 @@ of the port's domain takes effect (section 5).
 ==============  ===  =====  =======  ============  ============================================================
 Port            Dir  Width  Clock    Reset value   Meaning
 ==============  ===  =====  =======  ============  ============================================================
-``clk``         in   1      —        —             core clock, 840 ps
+``clk``         in   1      —        —             core clock, 840 ps, or 769 ps in the 1.30 GHz grade
 ``rst_n``       in   1      async    —             core reset, active low
 ``hclk``        in   1      —        —             AHB clock, 2 ns
 ``hresetn``     in   1      async    —             AHB reset, active low
@@ -263,15 +263,12 @@ Offset             Name              Access    Reset        Description
 0x024              COMMIT            WO        —            a write of any value commits, reads 0
 0x028              STATUS            RO, W1C   see fields   handshake and core reset state
 0x02C              INFO              RO        constant     register block revision and build parameters
-0x030 to 0xFFC     —                 —         —            ERROR in release 1.1, RAZ/WI and OKAY in release 1.0
+0x030 to 0xFFC     —                 —         —            no register, every transfer gets ERROR
 =================  ================  ========  ===========  ======================================================
 
-The map is that of release 1.1. Every transfer to an offset without a
-register, read or write, gets the ERROR response, and nothing is written or
-committed. In release 1.0 these offsets read 0, ignore writes and answer
-OKAY. The change reports a stray software access on the bus instead of
-ignoring it, and ``INFO.REVISION`` (section 7.6) lets software tell the two
-releases apart. The releases differ in nothing else.
+Every transfer to an offset without a register, read or write, gets the
+ERROR response, and nothing is written or committed. Section 10 gives the
+earlier rule of release 1.0.
 
 7.1 STAGE0 to STAGE7
 --------------------
@@ -366,7 +363,7 @@ word may or may not have been written, and software commits it again.
 Bits    Field         Value
 ======  ============  ==========================================================================
 [3:0]   HIT_STAGES    8 as planned, 6 or 7 when the partition is built with fewer stages
-[7:4]   REVISION      revision of the register block, 0 in release 1.0 and 1 in release 1.1
+[7:4]   REVISION      revision of the register block, 1
 ======  ============  ==========================================================================
 
 8 Commit from software
@@ -442,9 +439,7 @@ resource, and in the other cases that a testbench must check.
      - ERROR at once, nothing committed, ``BUSY`` unchanged. The ``TARGET``
        write that stored the value was answered OKAY.
    * - Transfer to an offset without a register (0x030 to 0xFFC)
-     - In release 1.1, ERROR for a read or a write, and nothing is written
-       or committed. In release 1.0, a read returns 0, a write is ignored,
-       and both get OKAY with no wait state.
+     - ERROR for a read or a write, and nothing is written or committed.
    * - Read of ``COMMIT``
      - Returns 0, OKAY, nothing committed.
    * - Write to ``STATUS`` bits 0 and 2, or to ``INFO``
@@ -453,3 +448,24 @@ resource, and in the other cases that a testbench must check.
      - The set wins, and ``LOST`` reads 1.
    * - Key offered during a core reset
      - Not taken, because ``key_ready`` is low.
+
+10 Releases
+===========
+
+Sections 1 to 9 hold for releases 1.1 and 1.2, which are the same at
+every port. Release 1.0 differs only in the register block, as this table
+gives.
+
+================================  ===============================================  ====================================
+Item                              Release 1.0                                      Release 1.1 and later
+================================  ===============================================  ====================================
+Transfer to 0x030 to 0xFFC        a read returns 0, a write is ignored, and both   ERROR, nothing written or committed
+                                  get OKAY with no wait state
+``INFO.REVISION``                 0                                                1
+================================  ===============================================  ====================================
+
+The ERROR response reports a stray software access on the bus instead of
+ignoring it, and ``INFO.REVISION`` lets software tell release 1.0 from the
+later ones. Release 1.2 is implemented again for a 1.30 GHz grade of
+``clk``, with the ports, function and latency of release 1.1. The
+Sanicle-PCL Specification (section 17) gives how each release is built.

@@ -21,7 +21,9 @@ partition, ``pcl_part``.
 
 The clock rate follows from the line rate. A 64-byte frame takes 84 bytes of
 an 800 Gb/s line with its preamble and gap, which gives 1.19 frames per
-nanosecond, so the block must take one key in every cycle.
+nanosecond, so the block must take one key in every cycle. Release 1.2
+is laid out for a faster grade at 1.30 GHz with the same function
+(section 10.1).
 
 The rule store is sliced by key bits. Each partition holds 256 rules in
 eighteen 64 x 256 SRAMs, one for each 6-bit slice of the key. Word *v* of
@@ -489,6 +491,7 @@ The timing targets are those in this table.
 Item                                 Target
 ===================================  ==================================================
 ``clk``                              840 ps (1.19 GHz)
+``clk``, 1.30 GHz grade              769 ps (1.30 GHz), for the layouts of release 1.2
 ``hclk``                             2.000 ns (500 MHz), asynchronous to ``clk``
 Mode ``shift``                       10 ns on both clocks, ``scan_en`` held high
 Corners                              SS (0.63 V, 100 C) with 5% OCV, hold also at FF
@@ -498,6 +501,16 @@ AHB-Lite                             900 ps in and out
 Hold buffers                         under 10% of the cell area
 SLVT cells                           at most 32%, in each partition and at the top
 ===================================  ==================================================
+
+Release 1.2's layouts are built for the grade and are signed off, on the
+same databases, at 769 ps and at the specification's 840 ps. The grade
+changes only the period of ``clk``. Every other target of this
+specification holds for it as it stands, among them insertion, skew and
+tap arrival (sections 10.3 and 10.4), the outlines and layers (section
+11), the IR drop shares (section 12), the latency and one key per cycle.
+The port delays are absolute and do not scale with the period, because
+the header parser and the policer keep their timing. Section 13.2 derives
+the margins of the grade.
 
 10.2 H-tree
 -----------
@@ -524,7 +537,7 @@ Segment                                         Budget (ps)
 ==============================================  ===========
 ``clk`` pin to the taps (H-tree)                240
 Partition tap to its flops and SRAMs, at most   290
-Top tap to its flops and SRAMs                  260 to 290
+Top tap to its flops and SRAMs                  280 to 290
 Derate, 5% of 240 + 290                         27
 Reserve                                         38
 Limit, ``clk`` pin to every flop and SRAM        595
@@ -546,9 +559,8 @@ OCV                                                40
 Total, against the limit of 100                    95
 =================================================  ===========
 
-The top's tree is tuned to the mean of the partitions' trees within 10 ps.
-The window of 260 to 290 ps in the insertion budget bounds only its
-insertion.
+The top's tree is tuned to within 10 ps of the mean of the partitions'
+trees, which gives its window of 280 to 290 ps in the insertion budget.
 
 The project's clock check holds the first three shares on flat timing,
 each tree measured from its own tap: the spread of the five taps, each
@@ -594,7 +606,7 @@ Commit acknowledge              ``clk``         ``hclk``        ``pcl_sync2``
 ``rst_n`` pin (``CORE_RESET``)  pin             ``hclk``        ``pcl_sync2``
 ``hresetn`` pin                 pin             ``hclk``        ``pcl_sync2``
 Staging words and ``TARGET``    ``hclk``        ``clk``         held while the request is high, maximum delay of
-                                                                840 ps on the data path alone
+                                                                one ``clk`` period on the data path alone
 ==============================  ==============  ==============  ======================================================
 
 The copy is made at least two ``clk`` cycles after the request changes, so a
@@ -730,6 +742,9 @@ activity of the workload run and are estimates until it is measured.
 13 Sizes and margins
 ====================
 
+13.1 Main figures
+-----------------
+
 The main sizes and margins follow from the sections above, as this table
 collects them.
 
@@ -753,6 +768,74 @@ IR drop                       1% + 2%                                 3%        
 Commit occupancy (estimate)   section 6.4                             about 16 ``hclk``   20 wait states
 ============================  ======================================  ==================  ==================
 
+13.2 The 1.30 GHz grade
+-----------------------
+
+At 769 ps every setup path has 71 ps less than at 840 ps. This holds for
+the paths through the ports as well, because their budgets are absolute
+delays. The paths that set the period in release 1.1 are those of this
+table, with the SRAM read into the AND for comparison. The slack is that
+of release 1.1 at SS, and the figures are in ps.
+
+=====================================================  ===========  ==========  ===============================================
+Path (release 1.1, SS)                                 Slack at     To gain     Measure for 769 ps
+                                                       840 ps
+=====================================================  ===========  ==========  ===============================================
+Top: ``res_ready`` to the clock gates of the result    +39.8        31.2        the slots' clock gates no longer depend on
+FIFO's 21 slots                                                                 ``res_ready``
+Partition: ``wr_en`` through its input budget to the   +52.6        18.4        partition budgets derived again at 769 ps
+write register's clock gate                                                     from flat timing
+Partition: one find-first-and-clear stage              about +50    about 21    SLVT and sizing on the stage's critical cone,
+(``vector_out`` to ``index``)                                                   the stage stays one cycle
+Partition: ``hit_*`` through their output budgets      about +45    about 26    budgets derived again with the others
+SRAM read (218 ps, derated 10%) into the               not among    none        none, about 480 ps remain for the AND and its
+eighteen-way AND (estimate)                            the worst                wires
+=====================================================  ===========  ==========  ===============================================
+
+In release 1.1 ``res_ready`` reached the clock-gate enables of the result
+FIFO's 21 slots (22 entries with the result register) through eight stages
+and 221 ps of data, and those gates sat near the root of the top's tree.
+In release 1.2 each slot's clock gate opens on the push and the slot's
+write pointer alone. When the storage is empty and the result register is
+free, the incoming result passes straight into the result register, as
+before, and is also written into the slot that the write pointer names.
+That slot is free and the pointer does not advance, so the extra write is
+harmless. ``res_ready`` then reaches only the registers of the pointers
+and the fill level and the result register's own clock gate. The cost is
+one slot write (164 flops clocked) for each result that passes an empty
+FIFO, a few tenths of a mW against about 590 mW for the block.
+
+``res_ready`` still enters the FIFO without a register. A register in the
+credit loop would need a 23rd credit and FIFO entry, and would change the
+number of keys accepted under back-pressure and the credit return that the
+Sanicle-PCL Interface states (Sanicle-PCL Design Review, finding G2). The
+credit loop, the FIFO's 22 entries and the pipeline of section 3 are
+unchanged, so the new enables need no finding of their own in the design
+review.
+
+In flat timing of release 1.1 the ``wr_*`` inputs left about 100 ps of
+their budget unused. Their budgets and the partition's other budgets,
+those of the ``hit_*`` outputs among them, are derived again at 769 ps
+from flat timing (Partition budgets, sections 5 and 6), so that the
+``wr_en`` and ``hit_*`` paths get back time that the budgets do not use.
+The find-first-and-clear stage has room for SLVT cells, which were 6.6%
+of the partition's cells in release 1.1 against the limit of 32%.
+
+Hold at FF does not depend on the period, but faster cells on the key hops
+and the scan links take hold margin away, so more hold buffers may be
+needed. Their share was 7.35% of the partition's cell area in release 1.1
+and must stay under 10%. Threshold swaps keep each cell's footprint, so
+they are used before upsizing. The outlines of release 1.1 stay. The SRAMs
+fill most of the partition, so 10% more cell area raises its utilization
+by less than half a point. Each level also carries spare cells for later
+metal-only changes, as the subsection Spare cells describes.
+
+Logic and clock power grow with the clock by about 9%, while the SRAM
+figures of the IR analysis stay as section 12 gives them. The static drop
+therefore grows by less than 9%, from 0.51% to below about 0.56% in a
+partition against its 1% share, and from 1.35% to below about 1.48% at the
+top against its 2% share.
+
 14 Risks and fallbacks
 ======================
 
@@ -763,7 +846,7 @@ register adds one cycle of latency, one credit and one FIFO entry.
 Risk                                                Plan                                                Fallback
 ==================================================  ==================================================  ==========================================
 Eighteen 256-bit reads meet in one AND within the   two channels, each ANDing nine reads next to the    register the two half-ANDs
-read cycle, in partitions limited to M6             pins (section 13)
+read cycle, in partitions limited to M6             pins (section 13.1)
 A 256-bit find-first-and-clear in one cycle         log-depth prefix OR, parallel encoder, stage        retime the encoder output, never the clear
                                                     registers beside each other
 Key hops launch and capture on different branches   symmetric H-tree, taps within 20 ps, hold repaired  move the hop pins apart to add wire
@@ -791,36 +874,45 @@ or on the kit's abstract views are estimates.
 16 RTL freeze
 =============
 
-The RTL is frozen at commit 46c23bf, the last commit that changed
-``rtl/``. At that point the bench passed in both simulators with every
-drawn mutant caught and full line and branch coverage, the partition had
-passed its whole sign-off run, and flat timing across both levels met in
-both modes at SS and FF. Coverage and mutants are part of the checks of
-every landing. From here on, a change to the RTL needs a reason from a
-report, a review finding or a failing test, and its commit names that
-reason.
+The RTL of release 1.0 was frozen at commit 46c23bf. At that point the
+bench passed in both simulators with every drawn mutant caught and full
+line and branch coverage, the partition had passed its whole sign-off run,
+and flat timing across both levels met in both modes at SS and FF.
+Coverage and mutants are part of the checks of every landing. From here
+on, a change to the RTL needs a reason from a report, a review finding or
+a failing test, and its commit names that reason.
 
 17 Releases
 ===========
 
 Release 1.0 is built from the RTL frozen in section 16. Release 1.1
-changes only the AHB register block, as this table gives. Ports, port
-timing, the key and result links, the tables and the other registers are
-the same in both.
+changed only the AHB register block, as this table gives, and release 1.2
+keeps that change. Ports, port budgets, the key and result links, the
+tables and the other registers are the same in every release.
 
 ================================  ===============================================  ====================================
-Item                              Release 1.0                                      Release 1.1
+Item                              Release 1.0                                      Release 1.1 and later
 ================================  ===============================================  ====================================
 Transfer to 0x030 to 0xFFC        a read returns 0, a write is ignored, OKAY       ERROR, nothing written or committed
 ``INFO`` bits [7:4] (REVISION)    0                                                1
 ================================  ===============================================  ====================================
 
 With the new response a stray software access is reported on the bus
-instead of being ignored, and the revision lets software tell the two
-releases apart. The Sanicle-PCL Interface document gives both in its
-register map (section 7) and its special cases (section 9).
+instead of being ignored, and the revision lets software tell release 1.0
+from the later ones. The Sanicle-PCL Interface gives the rule in its
+register map (section 7) and its special cases (section 9), and release
+1.0's earlier rule in its section 10.
 
-Release 1.1 is made as ECO 1 on the routed layout of release 1.0. Its RTL
-change to ``pcl_ahb_regs`` is applied to a copy of the sources, and the RTL
-of release 1.0 stays as it is, so that the build still makes release 1.0's
-layout.
+Release 1.1 was made as ECO 1 on the routed layout of release 1.0. Its
+RTL change to ``pcl_ahb_regs`` was applied as a patch to a copy of the
+sources, so that the RTL of release 1.0 stayed as it was and the build
+still made release 1.0's layout.
+
+Release 1.2 merges ECO 1 into the RTL, the testbench and the reference
+model, and is implemented again from RTL for the 1.30 GHz grade (sections
+10.1 and 13.2). Its ports, its function at every port, its outlines and
+its latency are those of release 1.1. Each change that the grade makes
+inside the RTL gives its reason from a timing report.
+
+Releases 1.0 and 1.1 are rebuilt from their release commits, 2b02462 and
+bd75a27, by ``make signoff`` in a clean clone.
