@@ -79,14 +79,21 @@ set_load 10 [all_outputs]
 # ------------------------------------------------------------------------
 
 # Delays outside the partition, against the mean clock arrival at its
-# registers, as derived in doc/budgets.rst. A min output delay of -30
-# holds every output for 30 ps after the mean edge, which covers the
-# offset between taps at a hop. Shift gives every port a fifth of the period.
+# registers, as derived in doc/budgets.rst for the 769 ps period. Inputs
+# from registers change no earlier than 20 ps after the mean edge; a scan
+# input from the top's port buffer may change 10 ps before it. Key outputs
+# hold for 45 ps after the mean edge, which covers the offset between taps
+# at a hop. Shift gives every port a fifth of the period and no hold.
 set shift_budget [expr {0.2 * $clk_period}]
 set in_key       [expr {$mode eq "shift" ? $shift_budget : 420}]
 set in_top       [expr {$mode eq "shift" ? $shift_budget : 500}]
+set in_write     [expr {$mode eq "shift" ? $shift_budget : 420}]
 set out_key      [expr {$mode eq "shift" ? $shift_budget : 440}]
-set out_top      [expr {$mode eq "shift" ? $shift_budget : 500}]
+set out_top      [expr {$mode eq "shift" ? $shift_budget : 440}]
+set out_scan     [expr {$mode eq "shift" ? $shift_budget : 500}]
+set in_min       [expr {$mode eq "shift" ? 0 : 20}]
+set in_scan_min  [expr {$mode eq "shift" ? 0 : -10}]
+set out_key_min  [expr {$mode eq "shift" ? 0 : -45}]
 set out_min      [expr {$mode eq "shift" ? 0 : -30}]
 
 source /opt/signoff/sdc.tcl
@@ -94,11 +101,19 @@ set outside [at_mean_arrival clk]
 
 # Key from the previous partition, or from the top into partition 0
 set_input_delay {*}$outside -max $in_key [get_ports {kin_valid kin_key*}]
-set_input_delay {*}$outside -min 0       [get_ports {kin_valid kin_key*}]
+set_input_delay {*}$outside -min $in_min [get_ports {kin_valid kin_key*}]
 
-# Group enables, table write, reset and scan from the top
-set_input_delay {*}$outside -max $in_top [get_ports {gen* wr_* rst_n scan_in*}]
-set_input_delay {*}$outside -min 0       [get_ports {gen* wr_* rst_n scan_in*}]
+# Group enables and reset from the top
+set_input_delay {*}$outside -max $in_top [get_ports {gen* rst_n}]
+set_input_delay {*}$outside -min $in_min [get_ports {gen* rst_n}]
+
+# Table write from the top's write register
+set_input_delay {*}$outside -max $in_write [get_ports wr_*]
+set_input_delay {*}$outside -min $in_min   [get_ports wr_*]
+
+# Scan from the top's port buffers or its flops
+set_input_delay {*}$outside -max $in_top      [get_ports scan_in*]
+set_input_delay {*}$outside -min $in_scan_min [get_ports scan_in*]
 
 # Scan enable, where the flow leaves it free
 if {$scan_en_free} {
@@ -107,9 +122,11 @@ if {$scan_en_free} {
 }
 
 # Key to the next partition
-set_output_delay {*}$outside -max $out_key [get_ports {kout_valid kout_key*}]
-set_output_delay {*}$outside -min $out_min [get_ports {kout_valid kout_key*}]
+set_output_delay {*}$outside -max $out_key     [get_ports {kout_valid kout_key*}]
+set_output_delay {*}$outside -min $out_key_min [get_ports {kout_valid kout_key*}]
 
 # Hits to the merge, and scan out
-set_output_delay {*}$outside -max $out_top [get_ports {hit_* scan_out*}]
-set_output_delay {*}$outside -min $out_min [get_ports {hit_* scan_out*}]
+set_output_delay {*}$outside -max $out_top  [get_ports hit_*]
+set_output_delay {*}$outside -min $out_min  [get_ports hit_*]
+set_output_delay {*}$outside -max $out_scan [get_ports scan_out*]
+set_output_delay {*}$outside -min $out_min  [get_ports scan_out*]

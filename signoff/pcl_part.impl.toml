@@ -55,23 +55,41 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name     = ["kin_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.020, 0.420]
 
-# Group enables, table write, reset and scan from the top
+# Group enables and reset from the top
 [[timing.port]]
-name     = ["gen*", "wr_*", "rst_n", "scan_in*"]
+name     = ["gen*", "rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
+
+# Table write from the top's write register
+[[timing.port]]
+name     = ["wr_*"]
+modes    = ["func"]
+input_ns = [0.020, 0.420]
+
+# Scan from the top
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [-0.010, 0.500]
 
 # Key to the next partition
 [[timing.port]]
 name      = ["kout_*"]
 modes     = ["func"]
+output_ns = [-0.045, 0.440]
+
+# Hits to the merge
+[[timing.port]]
+name      = ["hit_*"]
+modes     = ["func"]
 output_ns = [-0.030, 0.440]
 
-# Hits to the merge, and scan out
+# Scan out
 [[timing.port]]
-name      = ["hit_*", "scan_out*"]
+name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [-0.030, 0.500]
 
