@@ -32,8 +32,8 @@ CHECK_PART_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_64x256.lef
 CHECK_TOP_LEFS  = $(KIT_LEFS) $(BUILD)/pcl_part/pcl_part.lef \
                   $(KIT_DIR)/lef/fakeram7_256x32.lef $(KIT_DIR)/lef/fakeram_256x64.lef
 
-.PHONY: checks check-flat-timing check-clocks check-budgets check-cells-part check-cells-top flat-inputs \
-        signoff signoff-pcl_part signoff-pcl_top
+.PHONY: checks check-flat-timing check-flat-timing-840 check-clocks check-budgets check-cells-part check-cells-top flat-inputs \
+        signoff signoff-pcl_part signoff-pcl_top signoff-pcl_part_1300 signoff-pcl_top_1300
 
 # ------------------------------------------------------------------------
 # Libraries for flat timing
@@ -57,7 +57,9 @@ $(CHECKS_BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
 # Flat timing: one session for each mode and corner
 # ------------------------------------------------------------------------
 
-FLAT_BUILD   = $(CHECKS_BUILD)/flat
+FLAT_BUILD  ?= $(CHECKS_BUILD)/flat
+FLAT_REPORT ?= $(CHECKS_BUILD)/flat_timing.rpt
+FLAT_PERIOD ?=
 FLAT_CORNERS = SS FF
 FLAT_MODES   = func shift
 FLAT_JOBS   ?= 4
@@ -87,6 +89,7 @@ $(FLAT_BUILD)/%.txt: $(FLAT_BUILD)/inputs scripts/checks/flat_timing.tcl \
 	@rm -f $@ $(call flat_sinks,$*) $(call flat_boundary,$*)
 	@echo "flat timing $(subst _, ,$*): started"
 	-@start=$$(date +%s); CORNER=$(call flat_corner,$*) MODE=$(word 2,$(subst _, ,$*)) \
+	  $(if $(FLAT_PERIOD),CLK_PERIOD_PS=$(FLAT_PERIOD)) \
 	  LIBS="$(call check_libs,$(call flat_corner,$*))" \
 	  NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)" TOP=pcl_top PARTITIONS="$(CHECK_PARTITIONS)" \
 	  PART_SPEF=$(CHECK_PART_SPEF_$(call flat_corner,$*)) TOP_SPEF=$(CHECK_TOP_SPEF_$(call flat_corner,$*)) \
@@ -99,8 +102,15 @@ $(FLAT_BUILD)/%.txt: $(FLAT_BUILD)/inputs scripts/checks/flat_timing.tcl \
 
 check-flat-timing:
 	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(FLAT_FIGURES)
-	@$(PYTHON) scripts/checks/flat_report.py --figures $(FLAT_BUILD) --report $(CHECKS_BUILD)/flat_timing.rpt \
+	@$(PYTHON) scripts/checks/flat_report.py --figures $(FLAT_BUILD) --report $(FLAT_REPORT) \
 	  --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" --inputs "$(FLAT_FILES)"
+
+# The same at the specification's 840 ps period, which the layout also
+# meets. Shift and hold do not depend on it, but are run again to keep
+# the report whole.
+check-flat-timing-840:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_PERIOD=840 \
+	  FLAT_BUILD=$(CHECKS_BUILD)/flat_840 FLAT_REPORT=$(CHECKS_BUILD)/flat_timing_840.rpt
 
 # Insertion, skew and tap arrival come from the func sessions at SS and FF.
 check-clocks:
@@ -138,7 +148,7 @@ check-cells-top:
 
 # Every check, each run whatever the others gave. The stand-alone
 # constraints are written first, since their check reads them back.
-CHECK_TARGETS = check-flat-timing check-clocks check-budgets check-cells-part check-cells-top \
+CHECK_TARGETS = check-flat-timing check-flat-timing-840 check-clocks check-budgets check-cells-part check-cells-top \
                 sdc-part sdc-top check-sdc check-sdc-bad
 
 checks:
@@ -156,13 +166,18 @@ checks:
 # Every level is rebuilt from its sources to GDS, after its build folder
 # is removed, so that nothing from an earlier run is judged. SIGNOFF_CLEAN=0
 # keeps the folders for a run on what is already built. The sign-off
-# command runs on one level at a time. Each step runs whatever the earlier
-# ones gave, and the summary lists them all.
+# command judges each level's layout with the configurations of both
+# grades, side by side when SIGNOFF_PAIRS is 1: a top's run holds several
+# GB, and three at once ran out of memory before. The project's checks
+# then run at 769 and 840 ps.
 SIGNOFF_CLEAN ?= 1
+SIGNOFF_PAIRS ?= 1
 SIGNOFF_RUN    = $(CHECKS_BUILD)/signoff
-SIGNOFF_STEPS  = part top signoff-pcl_part signoff-pcl_top $(CHECK_TARGETS) xprop scan-sim-part scan-sim-top
+signoff_pair   = $(if $(filter 1,$(SIGNOFF_PAIRS)),signoff-$(1)+signoff-$(1)_1300,signoff-$(1) signoff-$(1)_1300)
+SIGNOFF_STEPS  = part top $(call signoff_pair,pcl_part) $(call signoff_pair,pcl_top) \
+                 $(CHECK_TARGETS) xprop xprop-final scan-sim-part scan-sim-top
 
-signoff-pcl_part signoff-pcl_top:
+signoff-pcl_part signoff-pcl_top signoff-pcl_part_1300 signoff-pcl_top_1300:
 	signoff run signoff/$(@:signoff-%=%).toml
 
 signoff:
@@ -170,22 +185,6 @@ signoff:
 	@changed=$$(git status --porcelain 2>&1 | wc -l); \
 	  { echo "commit $$(git rev-parse --short HEAD), $$changed files differ from it"; } > $(SIGNOFF_RUN)/checkout.log; \
 	  if [ $$changed -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-	  printf '%-20s %-6s %7s  %s\n' checkout $$result 0s "$$(cat $(SIGNOFF_RUN)/checkout.log)" >> $(SIGNOFF_RUN)/summary.txt
-	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(PART_BUILD) $(TOP_BUILD) $(FLAT_BUILD) $(CHECKS_BUILD)/lib)
-	@mkdir -p $(SIGNOFF_RUN); for step in $(SIGNOFF_STEPS); do \
-	  log=$(SIGNOFF_RUN)/$$step.log; start=$$(date +%s); \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step > $$log 2>&1; status=$$?; \
-	  case $$step in \
-	    signoff-*) note=$$(grep -E '^SIGNOFF ' $$log | tail -1); \
-	               case "$$note" in "SIGNOFF PASS "*) result=PASS ;; *) result=FAIL ;; esac; \
-	               note=$${note:-exit $$status, no verdict} ;; \
-	    *)         if [ $$status -eq 0 ]; then result=PASS; note=""; else result=FAIL; \
-	                 note=$$(grep -E '^FAIL|\*\*\*|Error' $$log | head -1); fi ;; \
-	  esac; \
-	  printf '%-20s %-6s %7s  %s\n' $$step $$result "$$(( $$(date +%s) - start ))s" "$$note" >> $(SIGNOFF_RUN)/summary.txt; \
-	done
-	@echo; printf '%-20s %-6s %7s  %s\n' Step Result Time Note; cat $(SIGNOFF_RUN)/summary.txt
-	@if grep -q '^[^ ]* *FAIL' $(SIGNOFF_RUN)/summary.txt; then \
-	  echo "signoff: not signed off, see $(SIGNOFF_RUN)"; exit 1; fi
-	@echo "signoff: every level passed the sign-off command and the project's checks"
+	  printf '%-24s %-6s %7s  %s\n' checkout $$result 0s "$$(cat $(SIGNOFF_RUN)/checkout.log)" >> $(SIGNOFF_RUN)/summary.txt
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(PART_BUILD) $(TOP_BUILD) $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_840 $(CHECKS_BUILD)/lib)
+	scripts/signoff_steps.sh $(SIGNOFF_RUN) $(SIGNOFF_STEPS)

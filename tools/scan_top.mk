@@ -39,3 +39,30 @@ scan-sim-top: $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) $(TOP_SCAN_CHAINS) $(PART
 	grep 'scan shift' $(TOP_SCAN_LOG); \
 	if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(TOP_SCAN_LOG); then \
 	  echo "scan-sim-top: failed (exit $$status), see $(TOP_SCAN_LOG)"; exit 1; fi
+
+# ------------------------------------------------------------------------
+# Four-state run on the routed netlists
+# ------------------------------------------------------------------------
+
+# The bench's four-state run on the routed top, with the routed partition
+# in all four places and the same cell models as the flush
+XPROP_FINAL_LOG = $(TOP_BUILD)/xprop_final.log
+TOP_SIM_CELLS_XPROP = $(TOP_BUILD)/sim_cells_xprop
+
+.PHONY: xprop-final
+xprop-final: THREADS = 4
+xprop-final: $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST)
+	rm -rf $(TOP_SIM_CELLS_XPROP) && mkdir -p $(TOP_SIM_CELLS_XPROP)
+	for vt in R L SL; do \
+	  for model in $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(TOP_SIM_CELLS_XPROP)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	$(POPPY) sim --timescale 1ns/1ps -I rtl --threads $(THREADS) --build-threads $(THREADS) \
+	  $(TOP_SCAN_MODELS) $(TOP_SCAN_NETLIST) $(PART_SCAN_NETLIST) \
+	  $$(for model in $(TOP_SIM_CELLS_XPROP)/*.v; do echo -v $$model; done) \
+	  $(SIM_BENCH) --top pcl_tb -nospecify --seed $(SIM_SEED) \
+	  +test=xprop +period_ns=$(SIM_PERIOD) > $(XPROP_FINAL_LOG) 2>&1; status=$$?; \
+	tail -3 $(XPROP_FINAL_LOG); \
+	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(XPROP_FINAL_LOG) || ! grep -q '^BENCH PASS' $(XPROP_FINAL_LOG); then \
+	  echo "xprop-final: failed (exit $$status), see $(XPROP_FINAL_LOG)"; exit 1; fi
