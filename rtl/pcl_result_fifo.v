@@ -52,9 +52,13 @@ module pcl_result_fifo (
       wire        gated_clk;
       reg [163:0] word;
 
+      // The slot is written whenever a result arrives, also when it passes
+      // straight to a free result register, so that res_ready stays off
+      // the gates' enables. The write pointer then holds, and the slot
+      // written is free.
       pcl_clock_gate u_gate (
         .clk       (clk),
-        .enable    (to_store & write_slot[e]),
+        .enable    (push & write_slot[e]),
         .scan_en   (scan_en),
         .clk_gated (gated_clk)
       );
