@@ -55,7 +55,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name     = ["kin_*"]
 modes    = ["func"]
-input_ns = [0.020, 0.420]
+input_ns = [0.020, 0.400]
 
 # Group enables and reset from the top
 [[timing.port]]
@@ -79,7 +79,7 @@ input_ns = [-0.010, 0.500]
 [[timing.port]]
 name      = ["kout_*"]
 modes     = ["func"]
-output_ns = [-0.045, 0.440]
+output_ns = [-0.045, 0.380]
 
 # Hits to the merge
 [[timing.port]]
@@ -91,7 +91,7 @@ output_ns = [-0.030, 0.440]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [-0.030, 0.500]
+output_ns = [-0.030, 0.300]
 
 # Every port in shift, and the drivers and loads of all
 [[timing.port]]

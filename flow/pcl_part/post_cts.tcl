@@ -23,16 +23,24 @@ report_clock_arrivals "tree as built"
 # because an early SRAM clock eats into the SRAMs' 50 ps of hold. Nets
 # deeper in the registers' tree are left alone, since a load there moves
 # their registers too.
+# Where the tree starts with several buffers on the pin's net, that net is
+# the only source tried.
 set port_net [[$block findBTerm clk] getNet]
-set root_buffer [[lindex [$port_net getITerms] 0] getInst]
-if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [[$root_buffer getMaster] getName]]} {
-  error "post cts: the clock pin does not drive one root buffer"
+set root_buffers [lmap iterm [$port_net getITerms] {$iterm getInst}]
+foreach root_buffer $root_buffers {
+  if {![string match BUF* [[$root_buffer getMaster] getName]]} {
+    error "post cts: the clock pin drives [$root_buffer getName], which is no buffer"
+  }
 }
-set root_net [[$root_buffer findITerm Y] getNet]
+set root_buffer [lindex $root_buffers 0]
+set sources [list $port_net]
+if {[llength $root_buffers] == 1} {
+  lappend sources [[$root_buffer findITerm Y] getNet]
+}
 
 set branch [odb::dbInst_create $block [lindex $masters end] sram_clock_root]
 set branch_net [odb::dbNet_create $block sram_clock]
-[$branch findITerm A] connect $root_net
+[$branch findITerm A] connect $port_net
 [$branch findITerm Y] connect $branch_net
 $branch setLocation {*}[$root_buffer getLocation]
 $branch setPlacementStatus PLACED
@@ -70,7 +78,7 @@ proc sram_branch {branch stage stage_net branch_net source first second} {
 
 lassign [register_clock_pins] flops
 set best ""
-foreach source [list $port_net $root_net] {
+foreach source $sources {
   foreach first $masters {
     foreach second [concat [list ""] $masters] {
       sram_branch $branch $stage $stage_net $branch_net $source $first $second
