@@ -44,6 +44,35 @@ image-eco: $(BUILD)/$(ECO)/final.gds
 	  -rd changes=$(BUILD)/$(ECO)/eco_changes.rpt -rd image=doc/images/pcl_top_$(ECO).png -rd width=300
 
 # ------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------
+
+# Count by kind, area and share of each level's spares, from its final DEF
+.PHONY: spares spares-part spares-top image-spares
+spares: spares-part spares-top
+
+# $(call spare_report,level,def,lefs)
+define spare_report
+	LEVEL=$(1) DEF=$(2) LEFS="$(3)" REPORT=$(dir $(2))spares.rpt \
+	  $(OPENROAD) -exit -no_init scripts/spare_report.tcl > $(dir $(2))spares.log 2>&1; \
+	  status=$$?; cat $(dir $(2))spares.rpt 2>/dev/null || tail -20 $(dir $(2))spares.log; exit $$status
+endef
+
+spares-part: $(BUILD)/pcl_part/final.def
+	$(call spare_report,pcl_part,$<,$(PART_LEFS))
+
+spares-top: $(BUILD)/pcl_top/final.def
+	$(call spare_report,pcl_top,$<,$(TOP_LEFS))
+
+# Spares in red on a faint picture of each level's final layout
+image-spares: $(BUILD)/pcl_part/final.def $(BUILD)/pcl_top/final.def
+	@mkdir -p doc/images
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(BUILD)/pcl_part/final.def -rd lefs="$(PART_LEFS)" \
+	  -rd image=doc/images/pcl_part_spares.png -rd width=800
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(BUILD)/pcl_top/final.def -rd lefs="$(TOP_LEFS)" \
+	  -rd image=doc/images/pcl_top_spares.png -rd width=800
+
+# ------------------------------------------------------------------------
 # Tool commands (simulation, synthesis, layout, equivalence)
 # ------------------------------------------------------------------------
 

@@ -109,6 +109,18 @@ export POST_GLOBAL_PLACE_TCL = $(PART_SCRIPTS)/post_global_place.tcl
 export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_R
 export SCAN_LEAF_BUFFER      = BUFx2_ASAP7_75t_R
 
+# Spare cells for metal-only changes, inserted in the same hook before the
+# chains are stitched: one cluster's cells, the number of clusters and
+# their ties. RVT, like most of the logic, leaks less than LVT while the
+# spares stand idle. The platform's tie variables are gone by this stage.
+export SPARE_CELLS    = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                        NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                        NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+                        SDFHx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 20
+export SPARE_TIE_LOW  = $(TIELO_CELL_AND_PORT)
+export SPARE_TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+
 # ------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------

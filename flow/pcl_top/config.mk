@@ -112,6 +112,17 @@ export PART_SCAN_REPORT = $(PART_ABSTRACT)/scan_chains.rpt
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_LEAF_BUFFER = BUFx2_ASAP7_75t_R
 
+# Spare cells for metal-only changes, inserted in the same hook before the
+# chains are stitched: the partition's cluster, 22 times along the column.
+# The platform's tie variables are gone by this stage.
+export SPARE_CELLS    = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                        NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                        NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+                        SDFHx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 22
+export SPARE_TIE_LOW  = $(TIELO_CELL_AND_PORT)
+export SPARE_TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+
 # ------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------

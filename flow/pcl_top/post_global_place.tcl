@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# post_global_place.tcl  Channels cleared, scan chains stitched
+# post_global_place.tcl  Channels cleared, spares placed, chains stitched
 # ------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -75,6 +75,23 @@ foreach x [list $column_left $column_right] {
     }
 }
 puts "post_global_place.tcl: $corners keep-outs at the corners of the crossing"
+
+# ------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------
+
+# Clusters stand along the whole column, clear of its SRAMs, the
+# partitions' edges and the keep-outs at the crossing. Their flops are on
+# clk and join its chains below.
+source $::env(COMMON_SCRIPTS)/spares.tcl
+set dbu [$block getDbUnitsPerMicron]
+insert_spare_cells \
+  -cells    $::env(SPARE_CELLS) \
+  -clusters $::env(SPARE_CLUSTERS) \
+  -regions  [list [lmap value [list $column_left [$die yMin] $column_right [$die yMax]] {expr {$value / double($dbu)}}]] \
+  -clock    clk \
+  -tie_low  $::env(SPARE_TIE_LOW) \
+  -tie_high $::env(SPARE_TIE_HIGH)
 
 # ------------------------------------------------------------------------
 # Scan chains

@@ -86,12 +86,20 @@ foreach inst [$block getInsts] {
     lappend logic $inst
   }
 }
+
+# Spare cells count among them, and are given apart as well.
 set logic_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst $logic {
   set logic_area [expr {$logic_area + [area $inst]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [area $inst]}]
+  }
 }
-say [format "logic cells %d, %.1f um2; macros %d; taps and end caps %d" \
-  [llength $logic] $logic_area [llength $macros] [llength $taps]]
+say [format "logic cells %d, %.1f um2, spares among them %d, %.1f um2; macros %d; taps and end caps %d" \
+  [llength $logic] $logic_area $spares $spare_area [llength $macros] [llength $taps]]
 
 # ------------------------------------------------------------------------
 # Hold buffers and SLVT share
