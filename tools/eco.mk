@@ -87,8 +87,9 @@ $(ECO_FINAL).odb: $(ECO_BUILD)/eco_cells.tcl $(ECO_START).odb flow/pcl_top/eco.t
 # Equivalence, reports and views of the ECO top
 # ------------------------------------------------------------------------
 
+# Idle spares leave the netlist's copy, as for the routed top
 eco-eqcheck-final: $(ECO_FINAL).v
-	$(call equivalence,pcl_top,$(ECO_BUILD),$(TOP_MACROS),pcl_part,$(ECO_RTL),clk hclk,$(ECO_FINAL).v,eqcheck_final,scan_en,scan_out,TOP_FINAL_EQUIVALENCE,$(ECO_SRC)/rtl)
+	$(call equivalence,pcl_top,$(ECO_BUILD),$(TOP_MACROS),pcl_part,$(ECO_RTL),clk hclk,$(ECO_FINAL).v,eqcheck_final,scan_en,scan_out,TOP_FINAL_EQUIVALENCE,$(ECO_SRC)/rtl,spare_)
 
 eco-report: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory report-top tap-report-top TOP_FINAL=$(ECO_FINAL) TOP_BUILD=$(ECO_BUILD)

@@ -55,14 +55,16 @@ define synthesize
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(2)/synth.log
 endef
 
-# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs[,variable[,include folder]]]])
+# $(call equivalence,top,build folder,macro libraries,black boxes,sources,clocks[,netlist,folder[,scan enable,scan outputs[,variable[,include folder[,spare prefix]]]]])
 # The netlist is synthesis's, with its stages as hints, unless another one is
 # given. eqcheck refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. A netlist
 # with scan chains is compared in functional mode: the scan enable is held
 # low, and the scan outputs, which the RTL ties low, are taken off the
 # reference and turned into wires in a copy of the netlist. The variable
-# named last holds further lines of the job, each in quotes.
+# holds further lines of the job, each in quotes. Idle spare cells named
+# by the prefix are taken off the copy, and the scan inputs that spare
+# flops fed are tied low.
 define equivalence
 	rm -rf $(2)/$(or $(8),eqcheck)
 	mkdir -p $(2)/$(or $(8),eqcheck)/in
@@ -73,6 +75,7 @@ define equivalence
 	  -o $(2)/$(or $(8),eqcheck)/in/ref.v --findings $(2)/$(or $(8),eqcheck)/in/ref.findings $(5)
 	cp $(or $(7),$(2)/synth.v) $(2)/$(or $(8),eqcheck)/in/netlist.v
 	$(if $(10),scripts/drop_outputs.pl $(2)/$(or $(8),eqcheck)/in/netlist.v $(10))
+	$(if $(13),scripts/drop_spares.pl $(2)/$(or $(8),eqcheck)/in/netlist.v $(13))
 	$(if $(7),,cp -r $(2)/stages $(2)/eqcheck/in/stages)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -174,7 +177,7 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_STAGES = 2_1_floorplan:flow/pcl_part/config.mk,flow/pcl_part/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
               2_2_floorplan_macro:flow/pcl_part/geometry.tcl \
               2_4_floorplan_pdn:flow/pcl_part/pins.tcl \
-              3_3_place_gp:flow/pcl_part/post_global_place.tcl,flow/common/scan_stitch.tcl \
+              3_3_place_gp:flow/pcl_part/post_global_place.tcl,flow/common/scan_stitch.tcl,flow/common/spares.tcl,flow/pcl_part/geometry.tcl \
               3_6_place_repair_timing:flow/common/dont_use.tcl \
               4_1_cts:flow/pcl_part/clock.mk,flow/pcl_part/wire_rc.tcl,flow/pcl_part/pre_cts.tcl,flow/pcl_part/post_cts.tcl,flow/common/clock_report.tcl \
               5_1_grt:flow/pcl_part/route.mk,flow/pcl_part/pre_global_route.tcl,flow/pcl_part/post_global_route.tcl \

@@ -57,7 +57,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tcl,flow/common/scan.tcl,flow/common/dont_use.tcl \
              2_2_floorplan_macro:flow/pcl_top/macros.tcl,flow/pcl_top/pins.tcl \
              2_4_floorplan_pdn:flow/pcl_top/pdn.tcl \
-             3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl,$(PART_ABSTRACT)/scan_chains.rpt \
+             3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl,flow/common/spares.tcl,$(PART_ABSTRACT)/scan_chains.rpt \
              3_5_place_dp:flow/pcl_top/column_logic.tcl \
              3_6_place_repair_timing:flow/common/dont_use.tcl \
              4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
@@ -216,8 +216,15 @@ views-top: $(TOP_FINAL).odb
 TOP_FINAL_EQUIVALENCE = 'reset: {rst_n: 0, hresetn: 0}' 'reset_cycles: 6' 'registers: paired' \
                         'polarity: either' 'controls: plain' 'cloned_gates: allow' 'clock_gates: as_enables'
 
+# The spare flops have no partner in the RTL, and a check register by
+# register ends on them without an answer (unmatched-registers). The key
+# that lets unseen registers stand (unread: spare) wants free registers,
+# under which this top found no proof within 15 minutes. In func a spare
+# flop loads its tied D, and its QN reaches only the next flop's SI, which
+# scan_en held low does not pass. Idle spares are therefore taken off the
+# netlist's copy and those scan inputs tied low.
 eqcheck-final-top: $(TOP_FINAL).v
-	$(call equivalence,pcl_top,$(TOP_BUILD),$(TOP_MACROS),pcl_part,$(TOP_RTL),clk hclk,$(TOP_FINAL).v,eqcheck_final,scan_en,scan_out,TOP_FINAL_EQUIVALENCE)
+	$(call equivalence,pcl_top,$(TOP_BUILD),$(TOP_MACROS),pcl_part,$(TOP_RTL),clk hclk,$(TOP_FINAL).v,eqcheck_final,scan_en,scan_out,TOP_FINAL_EQUIVALENCE,,spare_)
 
 # Everything of the top from its RTL, also from an empty build folder, once
 # the partition's layout and views exist
