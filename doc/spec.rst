@@ -696,6 +696,124 @@ die is 562.68 um wide and 534.60 um high.
 The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power only.
 
+11.4 Spare cells
+----------------
+
+Each level carries spare cells, so that a later logic change can be made
+in the metal and via layers alone. The spares stand in small clusters, and
+every cluster holds the cells of this table. The gates and the flop are
+RVT, like most of the logic, because idle spares leak less at that
+threshold than at LVT or SLVT. The ties are the kit's, at LVT like the
+flow's other ties.
+
+===========  =====  ==========  ===========================================================
+Cell         Count  Area (um2)  Use in a change
+===========  =====  ==========  ===========================================================
+``INVx2``    2      0.117       polarity, or a pair as a hold delay
+``BUFx4``    1      0.102       drive over a long wire
+``NAND2x1``  2      0.175       logic
+``NOR2x1``   2      0.175       logic
+``AOI22x1``  1      0.146       AND-OR select, or a NOR2 with one input of each pair tied high
+``OAI22x1``  1      0.146       OR-AND select, or a NAND2 with one input of each pair tied low
+``SDFHx1``   1      0.365       a register, on ``clk`` and in a scan chain
+``TIELOx1``  1      0.044       drives every spare input
+``TIEHIx1``  1      0.044       a constant one for a change, output open
+Cluster      12     1.312
+===========  =====  ==========  ===========================================================
+
+The number of clusters follows from the size of a change and from the
+reach of a spare. Release 1.1's only change, ECO 1, would have needed about
+ten gates on the inputs of three registers if made by hand. Built from
+these kinds, the OR of the five register selects, its term in the refusal
+and bit 4 of the read data take five NOR2, one NAND2 and two INV, and one
+or two buffers drive the wires to the response registers. Two neighbouring
+clusters hold 18 gates, among them four NOR2 and two AOI22, and each AOI22
+serves as a further NOR2. A change of ECO 1's size therefore fits two
+neighbouring clusters with about 80% margin.
+
+A spare is of use only near the logic that it changes. At the kit's
+estimate for signal wire (0.173 fF and 32 ohm per um), 31 um of wire adds
+5.4 fF, which costs about 37 ps at SS through an x1 gate of the kit
+(``NAND2x1``, 6.4 ps/fF), under 5% of the 769 ps period. The clusters
+therefore stand in a line down the middle of each logic channel of the
+partition and of the top's column, at the pitches of this table, so that
+no logic cell lies more than about 31 um from a cluster or 38 um from a
+second one. The partition's clusters are shared between its channels by
+area, as its logic is, since the east channel also holds the final AND,
+the match register and the encoder chain.
+
+=========  ==========================================  ========  ==========  ====================
+Level      Region                                      Clusters  Pitch (um)  Farthest cell (um)
+=========  ==========================================  ========  ==========  ====================
+Partition  west channel, 28.1 um inside the keep-outs  8         32.4        25.7
+Partition  east channel, 46.0 um inside the keep-outs  12        21.6        30.9
+Top        column, clear of its SRAMs                  22        24.3        23.4
+=========  ==========================================  ========  ==========  ====================
+
+A partition thus carries 180 spare gates and 20 spare flops, and the top
+198 gates and 22 flops, enough for about ten changes of ECO 1's size at
+each level where they fall apart. The spares are meant to take about 1% of
+a level's cell area. In the trial layout their 26.2 um2 are 1.00% of the
+partition's 2,618.9 um2 of standard cells, and their 28.9 um2 are 0.86%
+of the top's 3,343.9 um2. Standard cells are counted here as the cell
+checks count them, without fill, decap, taps and end caps.
+
+The clusters are inserted by each level's hook after global placement,
+just before the scan chains are stitched. A cluster's centre lies on a
+grid over its region, and a centre on an SRAM, within 2 um of a macro or
+partition, or on a hard blockage moves to the nearest free place. Its
+cells are laid in rows of about 3 um there, and the detailed placer
+settles them in free sites nearby. A spare is named
+``spare_<cluster>_<cell>``, and the ties of a cluster
+``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``. Spares count
+in utilization and in the cell checks, which list them apart from the
+other logic cells.
+
+Every input of a spare gate and the D pin of the spare flop are on the
+cluster's low tie, and the outputs of the gates and of the high tie are
+open. The gates, the ties and the tie nets are held (dont_touch), so that
+repair neither sizes, buffers nor removes them, and they reach the final
+netlist and DEF. The flops are not held, because the clock tree builder
+refuses a held register. Repair does not resize them either, since no scan
+flop is among the cells that it may use.
+
+The spare flop's clock pin is on the net of the ``clk`` pin, so the tree
+builder hangs it on the level's free-running tree (at the top, below the
+top's tap). Its SE and SI are left open, and the stitcher takes it into a
+``clk`` chain by location like any other scan flop. No spare flop is on an
+``hclk`` chain, and the ten ``clk`` chains at the top stay within one flop
+of each other. In mode ``func`` a spare flop loads its tied D, and its QN
+reaches only the next flop's SI, which ``scan_en`` held low does not pass.
+The top's equivalence check pairs registers one to one, and the spare
+flops have no partner in the RTL, so that check takes the idle spares off
+its copy of the netlist and ties low the scan inputs that they fed. The
+partition's check keeps them.
+
+A metal-only change uses the clusters nearest the logic that it alters.
+For a spare gate, the wires from the low tie to the inputs in use are cut,
+the new signals are routed to those inputs (an input that must be high to
+the cluster's high tie), and the output is routed to its loads, which
+leave their old driver. For a spare flop, D leaves the low tie and is
+routed to its new logic, while CLK, SE, SI and QN keep their nets, so that
+the flop stays on the tree and in its chain. Its new loads take QN, which
+holds the complement of the value captured, beside the next SI. No cell is
+added, moved or resized. The touched nets are routed again, and timing,
+equivalence, the scan flush and sign-off are run again.
+
+``make spares`` reports the spares of each level by kind, with their area
+and share, from its final DEF, and ``make image-spares`` draws them in red
+over a faint picture of each final layout.
+
+The figures of this section come from one trial layout of both levels at
+769 ps, built to GDS with the partition's and the top's make targets, in
+which timing was not closed. In it every spare reached the final netlist
+and DEF with its inputs tied and its outputs open. The partition's chains
+held 1,396 and 1,397 flops (2,773 of logic and 20 spares), and the top's
+ten ``clk`` chains 1,637 or 1,638, with the ``hclk`` chain at 327. The
+scan flush passed through every chain of both levels, the equivalence
+checks of both routed netlists passed, and the cell and floorplan checks
+met every target.
+
 12 Power grid and IR drop
 =========================
 
