@@ -19,13 +19,33 @@ proc driving_buffer {iterm} {
   return $inst
 }
 
-# Buffers of the tree from a leaf upwards, as far as they may be resized
+# Clock gate that drives a pin's net
+proc driving_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Buffers of the tree from a leaf upwards, as far as they may be resized.
+# A clock gate is passed, not resized, so that a gated branch that comes
+# out late or early can be moved by the buffer above its gate.
 proc buffer_ancestors {leaf depth} {
   set found {}
   set inst $leaf
   while {$inst ne "" && [llength $found] < $depth} {
     lappend found $inst
-    set inst [driving_buffer [$inst findITerm A]]
+    set pin [$inst findITerm A]
+    set gate [driving_gate $pin]
+    if {$gate ne ""} {
+      set pin [$gate findITerm CLK]
+    }
+    set inst [driving_buffer $pin]
   }
   return $found
 }
@@ -58,10 +78,13 @@ proc sinks_below {inst sinks} {
       if {![$iterm isInputSignal]} {
         continue
       }
+      set master [[[$iterm getInst] getMaster] getName]
       if {[dict exists $sinks $iterm]} {
         lappend found $iterm
-      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[string match BUF* $master]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
       }
     }
   }
@@ -116,7 +139,7 @@ proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
         continue
       }
       set best [list [expr {$before - 0.3}] "" ""]
-      foreach inst [buffer_ancestors $leaf 2] {
+      foreach inst [buffer_ancestors $leaf 3] {
         if {$inst in $touched} {
           continue
         }
