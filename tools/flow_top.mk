@@ -62,7 +62,7 @@ TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tc
              3_6_place_repair_timing:flow/common/dont_use.tcl \
              4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
              5_1_grt:flow/pcl_top/route.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_global_route.tcl,flow/pcl_top/post_global_route.tcl \
-             5_2_route:flow/pcl_top/post_detail_route.tcl \
+             5_2_route:flow/pcl_top/post_detail_route.tcl,flow/common/clock_trim.tcl \
              6_1_fill:flow/pcl_top/finish.mk,flow/pcl_top/pre_final_report.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
