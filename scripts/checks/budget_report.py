@@ -13,14 +13,14 @@ import sys
 BUDGET_SOURCE = "Partition budgets, section 5, and the partition's constraints in mode func"
 BUDGETS = [
     # group     side   max   min
-    ("kin",      "in",  420,    0),
-    ("gen",      "in",  500,    0),
-    ("wr",       "in",  500,    0),
-    ("rst_n",    "in",  500,    0),
-    ("scan_in",  "in",  500,    0),
-    ("kout",     "out", 440,  -30),
-    ("hit",      "out", 500,  -30),
-    ("scan_out", "out", 500,  -30),
+    ("kin",      "in",  400,   20),
+    ("gen",      "in",  500,   20),
+    ("wr",       "in",  420,   20),
+    ("rst_n",    "in",  500,   20),
+    ("scan_in",  "in",  500,  -10),
+    ("kout",     "out", 380,  -45),
+    ("hit",      "out", 440,  -30),
+    ("scan_out", "out", 300,  -30),
 ]
 
 # Setup is read on the slow corner, hold on the fast one

@@ -459,8 +459,8 @@ proc centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A hop's wire may add 25 ps at SS: the key budgets give 420 + 440 = 860 ps
-# against 840 - 25 ps of period and uncertainty and 20 ps between taps. At
+# A hop's wire may add 25 ps at SS: the key budgets give 400 + 380 = 780 ps
+# against 769 - 25 ps of period and uncertainty and 20 ps between taps. At
 # 32 ohm/um and 0.173 fF/um, with 1.68 ps/fF of BUFx4 drive beyond the
 # 10 fF load that the partition is timed with and the 5% derate, that
 # wire is 76 um long.
