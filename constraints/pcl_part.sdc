@@ -83,18 +83,19 @@ set_load 10 [all_outputs]
 # from registers change no earlier than 20 ps after the mean edge; a scan
 # input from the top's port buffer may change 10 ps before it. Key outputs
 # hold for 45 ps after the mean edge, which covers the offset between taps
-# at a hop. Shift gives every port a fifth of the period and no hold.
+# at a hop. These hold in shift too, since the same registers drive the
+# ports there. Shift gives every port a fifth of the period for setup.
 set shift_budget [expr {0.2 * $clk_period}]
 set in_key       [expr {$mode eq "shift" ? $shift_budget : 400}]
 set in_top       [expr {$mode eq "shift" ? $shift_budget : 500}]
 set in_write     [expr {$mode eq "shift" ? $shift_budget : 420}]
 set out_key      [expr {$mode eq "shift" ? $shift_budget : 380}]
-set out_top      [expr {$mode eq "shift" ? $shift_budget : 440}]
+set out_top      [expr {$mode eq "shift" ? $shift_budget : 400}]
 set out_scan     [expr {$mode eq "shift" ? $shift_budget : 300}]
-set in_min       [expr {$mode eq "shift" ? 0 : 20}]
-set in_scan_min  [expr {$mode eq "shift" ? 0 : -10}]
-set out_key_min  [expr {$mode eq "shift" ? 0 : -45}]
-set out_min      [expr {$mode eq "shift" ? 0 : -30}]
+set in_min       20
+set in_scan_min  -10
+set out_key_min  -45
+set out_min      -30
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

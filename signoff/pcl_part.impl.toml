@@ -85,13 +85,19 @@ output_ns = [-0.045, 0.380]
 [[timing.port]]
 name      = ["hit_*"]
 modes     = ["func"]
-output_ns = [-0.030, 0.440]
+output_ns = [-0.030, 0.400]
 
 # Scan out
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [-0.030, 0.300]
+
+# Inputs from registers hold in shift as in func
+[[timing.port]]
+name     = ["kin_*", "gen*", "wr_*", "rst_n"]
+modes    = ["shift"]
+input_ns = [0.020, 2.000]
 
 # Every port in shift, and the drivers and loads of all
 [[timing.port]]
