@@ -62,7 +62,7 @@ def main():
 
     lines = ["Flat timing of pcl_top with four pcl_part instances, extracted parasitics, 5% derates",
              "", "Times in ps.", ""]
-    header = f"{'Corner':<7} {'Mode':<6} {'Setup WNS':>10} {'Setup TNS':>12} {'Hold WNS':>10} {'Hold TNS':>12} {'Cells':>8} {'Unannotated':>12}"
+    header = f"{'Corner':<7} {'Mode':<6} {'Setup WNS':>10} {'Setup TNS':>12} {'Hold WNS':>10} {'Hold TNS':>12} {'Cells':>8} {'Unannotated':>12} {'Open outputs':>13}"
     lines += [header, "-" * len(header)]
     for corner, mode, figures in rows:
         if figures is None:
@@ -70,7 +70,7 @@ def main():
             continue
         lines.append(f"{corner:<7} {mode:<6} {float(figures['setup_wns']):>10.1f} {float(figures['setup_tns']):>12.1f} "
                      f"{float(figures['hold_wns']):>10.1f} {float(figures['hold_tns']):>12.1f} "
-                     f"{figures['cells']:>8} {figures['unannotated_drivers']:>12}")
+                     f"{figures['cells']:>8} {figures['unannotated_drivers']:>12} {figures.get('open_output_drivers', '-'):>13}")
     lines.append("")
     if args.inputs:
         lines += ["Inputs:"] + [f"  {name}" for name in dict.fromkeys(args.inputs.split())] + [""]

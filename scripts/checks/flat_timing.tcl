@@ -75,11 +75,36 @@ proc figure {name value} {
 figure cells [llength [get_cells -hierarchical *]]
 figure registers [llength [all_registers -edge_triggered]]
 
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+# A driver whose net has no load, such as a spare cell's open output, has
+# no wire to annotate and is counted apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set unannotated 0
+set open_outputs 0
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {Found \d+ partially} $line]} {
+    set listing 0
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  if {[llength $loads] == 0} {
+    incr open_outputs
+  } else {
+    incr unannotated
+  }
+}
 figure unannotated_drivers $unannotated
 figure partly_annotated_drivers $partial
+figure open_output_drivers $open_outputs
 
 # Endpoints that no constraint reaches, such as registers behind a clock
 # gate that the libraries leave without a clock
