@@ -167,15 +167,16 @@ checks:
 # is removed, so that nothing from an earlier run is judged. SIGNOFF_CLEAN=0
 # keeps the folders for a run on what is already built. The sign-off
 # command judges each level's layout with the configurations of both
-# grades, side by side when SIGNOFF_PAIRS is 1: a top's run holds several
-# GB, and three at once ran out of memory before. The project's checks
-# then run at 769 and 840 ps.
+# grades, side by side when SIGNOFF_PAIRS is 1, and the top is built while
+# the partition is judged: a top's run holds several GB, and three at once
+# ran out of memory before. The project's checks then run at 769 and
+# 840 ps, and the simulations of the routed netlists side by side.
 SIGNOFF_CLEAN ?= 1
 SIGNOFF_PAIRS ?= 1
 SIGNOFF_RUN    = $(CHECKS_BUILD)/signoff
-signoff_pair   = $(if $(filter 1,$(SIGNOFF_PAIRS)),signoff-$(1)+signoff-$(1)_1300,signoff-$(1) signoff-$(1)_1300)
-SIGNOFF_STEPS  = part top $(call signoff_pair,pcl_part) $(call signoff_pair,pcl_top) \
-                 $(CHECK_TARGETS) xprop xprop-final scan-sim-part scan-sim-top
+signoff_pair   = $(if $(filter 1,$(SIGNOFF_PAIRS)),$(2)signoff-$(1)+signoff-$(1)_1300,$(subst +, ,$(2))signoff-$(1) signoff-$(1)_1300)
+SIGNOFF_STEPS  = part $(call signoff_pair,pcl_part,top+) $(call signoff_pair,pcl_top) \
+                 $(CHECK_TARGETS) xprop+xprop-final+scan-sim-part+scan-sim-top
 
 signoff-pcl_part signoff-pcl_top signoff-pcl_part_1300 signoff-pcl_top_1300:
 	signoff run signoff/$(@:signoff-%=%).toml
