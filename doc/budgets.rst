@@ -66,7 +66,9 @@ spread is seen by each level's own timing against its mean.
 3 Setup
 =======
 
-A hop between partitions, from a ``kout`` register to the next partition's
+The budgets are derived for the 769 ps period of the 1.30 GHz grade. A
+layout that meets them meets the specification's 840 ps as well. A hop
+between partitions, from a ``kout`` register to the next partition's
 ``kin`` register, adds up as follows at SS with the late derate.
 
 ===================================================  ========
@@ -77,26 +79,36 @@ Wire of the 54 um hop                                9
 Input buffer, one delay cell, setup (receiving)      120
 Clock offset between taps                            20
 Setup uncertainty                                    25
-Total, against the 840 ps period                     319
+Total, against the 769 ps period                     319
 ===================================================  ========
 
 Each partition is timed with the outside of the hop as its port delay. The
-launching side then has 840 - 25 - out ps for its own part and the
-receiving side 840 - 25 - in ps. Both can sit at their limits at once, so
-the hop closes by construction only when in + out >= 840 - 25 + 9 + 20 =
-844 ps. The key budgets give 420 + 440 = 860 ps.
+launching side then has 769 - 25 - out ps for its own part and the
+receiving side 769 - 25 - in ps. Both can sit at their limits at once, so
+the hop closes by construction only when in + out >= 769 - 25 + 9 + 20 =
+773 ps. The key budgets give 400 + 380 = 780 ps. At 840 ps they were 420
+and 440 ps, and the first layout at 769 ps left only 2.5 ps on the key
+outputs, which carry hold buffers (section 4), so the output side gave up
+60 ps and the input side 20 ps.
 
 Paths from the top start at a register in the central column. The longest
 is the table-write bus, broadcast from the write register at mid-height to
 all four partitions; its farthest pin is about 290 um away, three repeated
-M6 stages. The input budget of the top's groups is 30 (offset) + 81
-(clock to QN) + 205 (wire) = 316 ps, rounded up to 500 ps so that the
-write register can also stand at the south end of the column (430 um).
+M6 stages. The top's part is 30 (offset) + 81 (clock to QN) + 205 (wire) =
+316 ps. The budget of ``wr_*`` is 420 ps, since the write register's clock
+gate inside the partition sits near the root of its tree and needs its
+enable 166 ps ahead of the registers' mean. With 500 ps it missed by 51 ps
+at 769 ps. The group enables and reset keep 500 ps, which flat timing
+shows 200 ps or more short of their real delay.
 
 Hits go to the running merge in the column, at most 300 um away, through
-the append logic of one merge step (about 150 ps). The output budget of the
-hit group is 205 (wire) + 150 (merge) + 43 (setup) + 30 (offset) = 428 ps,
-rounded up to 500 ps.
+the append logic of one merge step (about 150 ps). The top's part is 205
+(wire) + 150 (merge) + 43 (setup) + 30 (offset) = 428 ps as estimated. The
+budget is 400 ps, because flat timing of the first layout at 769 ps left
+62 ps or more on every hit group with the partition timed at 440 ps, and
+the partition's own worst path was then a hit output at +7.2 ps. The scan
+outputs take 300 ps in mode ``func``, where flat timing left them 370 ps
+or more.
 
 4 Hold
 ======
@@ -120,20 +132,28 @@ Slack                                                19
 
 The 30 ps of offset at FF are the 20 ps between taps and 10 ps of derate
 on the arms of the H-tree that two taps do not have in common. The budgets
-must hold at worst, so in_min + out_min <= 8 + 0 - 30 = -22 ps. The inputs
-take 0 ps and the outputs -30 ps. A launching partition must then show its data no earlier
-than 38 ps after its mean (its own estimate is 48.5), and a receiving
-partition must hold its registers for data that changes at its mean. The
-receiving side has about 0.5 ps of its own to spare, so it repairs its
-inputs with delay cells as needed. Across the boundary the budgets leave
-8 ps beyond the hold uncertainty, whatever the spread of each side.
+must hold at worst, so in_min + out_min <= 8 + 0 - 30 = -22 ps. The key
+inputs take +20 ps and the key outputs -45 ps, which gives -25 ps. A
+launching partition must then show its data no earlier than 45 ps after
+its mean, and a receiving partition must hold its registers for data that
+changes 20 ps after its mean.
+
+The inputs from the top (``gen``, ``wr_*``, ``rst_n``) come from registers
+in the column, whose data changes at least 38 ps after the partition's
+mean in release 1.0's flat timing, so they take +20 ps as well. At 0 ps,
+as in release 1.1, the write-data inputs carried two to four hold buffers
+each, and the partition's hold cells rose to 8.7% of its cell area at
+769 ps. ``scan_in`` of ``u_part0`` and ``u_part3`` is driven straight from
+the top's port buffer, which flat timing showed about 5 ps ahead of the
+mean, so it takes -10 ps. The same hold budgets stand in mode ``shift``,
+since the same registers and buffers drive the ports there.
 
 5 Port budgets
 ==============
 
 The partition's SDC sets these delays for mode ``func``, as max and min
 against the mean clock arrival. In ``shift`` every port takes 20% of the
-10 ns period (2000 ps) with a min of 0. All inputs are driven by
+10 ns period (2000 ps) as its max, and the mins of the table. All inputs are driven by
 ``BUFx2_ASAP7_75t_R`` and ``clk`` by ``BUFx4_ASAP7_75t_R``, and every
 output drives 10 fF.
 
@@ -141,68 +161,62 @@ output drives 10 fF.
 Group                                           In     In     Out    Out
                                                 max    min    max    min
 ==============================================  =====  =====  =====  =====
-``kin_valid``, ``kin_key``                      420    0
-``gen``, ``wr_*``, ``rst_n``, ``scan_in``       500    0
-``kout_valid``, ``kout_key``                                  440    -30
-``hit_*``, ``scan_out``                                       500    -30
+``kin_valid``, ``kin_key``                      400    20
+``gen``, ``rst_n``                              500    20
+``wr_*``                                        420    20
+``scan_in``                                     500    -10
+``kout_valid``, ``kout_key``                                  380    -45
+``hit_*``                                                     400    -30
+``scan_out``                                                  300    -30
 ==============================================  =====  =====  =====  =====
 
-The inside of the partition is left these allowances, each against 840 ps
+The inside of the partition is left these allowances, each against 769 ps
 less the 25 ps of setup uncertainty.
 
 ==============================================  ============  ========
 Path inside the partition                       Allowance     Estimate
 ==============================================  ============  ========
-``kin`` port to register, with setup            395           120
-``gen``, ``wr_*``, ``rst_n`` port to register   315           120
-Register to ``kout`` port                       375           145
-Register to ``hit_*`` port                      315           145
+``kin`` port to register, with setup            344           120
+``gen``, ``rst_n`` port to register             244           120
+``wr_*`` port to register or clock gate         324           120
+Register to ``kout`` port                       364           145
+Register to ``hit_*`` port                      344           145
 ==============================================  ============  ========
 
 ``rst_n`` of the partition is the top's synchronized core reset and is timed
 as data. ``scan_en`` is static in functional use. The flow times mode
-``func`` with it free, bounded by a 840 ps maximum delay, and sign-off holds
-it at 0 in ``func`` and at 1 in ``shift``.
+``func`` with it free, with the 500 ps input budget of the top's inputs
+and two cycles for setup once the tree is built, and sign-off holds it at
+0 in ``func`` and at 1 in ``shift``.
 
 6 Boundary slack in flat timing
 ===============================
 
 ``make check-budgets`` reads, from flat timing of the assembled block in
-mode ``func``, the worst slack of the paths through each port group of
-every copy, setup at SS and hold at FF, and fails on a negative one. The
-key output of ``u_part3`` drives nothing. This table gives the figures of
-the layouts of release 1.0, in ps.
+mode ``func`` at 769 ps, the worst slack of the paths through each port
+group of every copy, setup at SS and hold at FF, and fails on a negative
+one. The key output of ``u_part3`` drives nothing. This table gives the
+figures of release 1.2's layouts (commit d9e987c), in ps.
 
 =========  =========  =======  =======  =======  =======  =======  =======  =======  =======
 Group      Budget     Setup    Setup    Setup    Setup    Hold     Hold     Hold     Hold
            max / min  u_part0  u_part1  u_part2  u_part3  u_part0  u_part1  u_part2  u_part3
 =========  =========  =======  =======  =======  =======  =======  =======  =======  =======
-kin        420 / 0    375.1    337.9    334.6    347.3    62.7     104.9    103.3    102.3
-gen        500 / 0    444.5    376.4    383.7    440.6    67.3     84.4     80.0     67.3
-wr         500 / 0    189.3    105.4    102.7    168.1    72.4     145.0    145.0    78.2
-rst_n      500 / 0    255.2    150.1    146.6    251.9    178.2    223.7    226.4    180.7
-scan_in    500 / 0    388.5    118.9    131.1    386.7    26.4     177.0    179.1    27.4
-kout       440 / -30  337.9    334.6    347.3    unused   104.9    103.3    102.3    unused
-hit        500 / -30  143.3    120.3    99.7     92.1     136.8    62.5     63.3     137.0
-scan_out   500 / -30  468.0    473.7    465.1    483.3    69.7     66.5     69.2     66.4
+kin        400 / 20   264.2    233.0    214.2    235.5    49.8     101.3    96.1     99.4
+gen        500 / 20   336.3    260.8    310.8    415.0    47.1     80.3     76.0     53.6
+wr         420 / 20   180.0    51.1     50.9     180.2    60.6     151.9    151.2    64.4
+rst_n      500 / 20   149.6    170.7    167.3    146.9    183.7    174.1    176.7    185.6
+scan_in    500 / -10  294.3    77.2     104.8    319.1    32.2     161.9    164.0    27.3
+kout       380 / -45  233.0    214.2    235.5    unused   101.3    96.1     99.4     unused
+hit        400 / -30  111.3    95.6     109.4    72.6     131.3    61.6     64.0     131.4
+scan_out   300 / -30  381.4    374.3    393.5    362.7    84.4     84.7     79.6     85.9
 =========  =========  =======  =======  =======  =======  =======  =======  =======  =======
 
-A session of the signed-off partition alone with these budgets gave the
-worst slack of each group for comparison. Against it, the setup budgets
-of the key and of ``gen`` are conservative by 180 to 290 ps at every copy,
-and those of ``wr_*`` and the hits by 15 to 55 ps, which is where the
-partition's own worst paths lie. The key budgets stay as they are, since
+Every group keeps at least 50 ps of setup and 27 ps of hold across the
+boundary. The partition's own sign-off at 769 ps gave +29.6 ps of setup
+and +14.5 ps of hold with these budgets, and its hold cells fell from
+2,211 in release 1.1 to 1,792 (5.7% of its cell area), since the
+write-data and key inputs no longer carry delay cells. The setup budgets
+of the key and of ``gen`` stay conservative by 200 ps or more, because
 they follow from the hop rule of section 3 and no path inside the
-partition is limited by them. The input hold budget of 0 ps is
-conservative by 38 to 51 ps on the key, ``gen`` and ``wr_*`` from the
-top, which costs the partition hold cells on those inputs, and the
-``scan_in`` budget is about 5 ps optimistic at ``u_part0`` and
-``u_part3``, where the top's port buffer drives the pin directly. Flat
-timing still leaves +26.4 ps there.
-
-A partition built with the key and top inputs at +20 ps, ``scan_in`` at
--10 ps and the key output at -45 ps had 137 fewer hold cells (6.7% of its
-cell area against 7.3%), but the top rebuilt on it left the crossing
-gcell one track over capacity, with its tree 26.7 ps wide before routing.
-The budgets of section 5 therefore stand for release 1.0, and the change
-is listed as open.
+partition is limited by them.

@@ -18,32 +18,33 @@ are given in the Interface document, sections 1 and 5.
 =======
 
 The Makefile builds every view from the repository, as this table gives.
-The views of release 1.1 come from ECO 1 on the routed top of release 1.0,
-whose own views stay where ``make top`` writes them. The partition is the
-same in both releases. The timing views hold the block's own clock
-insertion in every arc and no driving cell at its ports, so the chip's
-timer counts its own drivers once. Each corner's view is written in a run
-with that corner alone.
+The views are those of release 1.2, laid out for the 1.30 GHz grade and
+signed off at both 769 ps and 840 ps on the same layout. The timing views
+hold the block's own clock insertion in every arc and no driving cell at
+its ports, so the chip's timer counts its own drivers once. Each corner's
+view is written in a run with that corner alone.
 
 =======================  ====================================================  ====================
 View                     File                                                  Target
 =======================  ====================================================  ====================
-Layout                   ``build/eco1/final.gds``                              ``make eco1``
-Abstract                 ``build/eco1/pcl_top.lef``                            ``make eco1``
-Timing, SS, TT and FF    ``build/eco1/pcl_top_{slow,typical,fast}.lib``        ``make eco1``
-Netlist                  ``build/eco1/final.v``                                ``make eco1``
-Parasitics               ``build/eco1/final.spef``                             ``make eco1``
-Constraints, func        ``build/eco1/sdc/pcl_top/pcl_top_func.sdc``           ``make eco1-sdc``
-Constraints, shift       ``build/eco1/sdc/pcl_top/pcl_top_shift.sdc``          ``make eco1-sdc``
+Layout                   ``build/pcl_top/final.gds``                           ``make top``
+Abstract                 ``build/pcl_top/pcl_top.lef``                         ``make top``
+Timing, SS, TT and FF    ``build/pcl_top/pcl_top_{slow,typical,fast}.lib``     ``make top``
+Netlist                  ``build/pcl_top/final.v``                             ``make top``
+Parasitics               ``build/pcl_top/final.spef``                          ``make top``
+Constraints, func        ``build/pcl_top/pcl_top_func.sdc``                    ``make sdc-top``
+Constraints, shift       ``build/pcl_top/pcl_top_shift.sdc``                   ``make sdc-top``
 Constraint source        ``constraints/pcl_top.sdc``                           none
-Release 1.0 top          ``build/pcl_top/``, the same names                    ``make top``
-Release 1.0 constraints  ``build/pcl_top/pcl_top_{func,shift}.sdc``            ``make sdc-top``
 Partition views          ``build/pcl_part/``, the same names                   ``make part``
-Partition constraints    ``build/pcl_part/pcl_part_{func,shift}.sdc``          ``make sdc-part``
+Partition constraints    ``build/pcl_part/pcl_part_{func,shift}.sdc``           ``make sdc-part``
 =======================  ====================================================  ====================
 
-The ECO changes no port, pin or outline, so the abstract of release 1.1
-equals that of release 1.0.
+The constraint source sets ``clk`` to 769 ps. Read with the environment
+variable ``CLK_PERIOD_PS`` at 840, it gives the specification's 1.19 GHz,
+which the same layout meets. The stand-alone files are written at 769 ps.
+Releases 1.0 and 1.1 are rebuilt from their release commits, whose
+integration notes name their own files. The outline, ports and pins of
+release 1.2 are those of release 1.1.
 
 The constraint files of each mode stand alone and hold the constraints as
 sign-off reads them on the routed layout, with clocks propagated, the
@@ -90,7 +91,7 @@ the top's analysis again.
 5 Clocks and resets
 ===================
 
-``clk`` (840 ps) enters at the middle of the west edge and ``hclk`` (2 ns) at
+``clk`` (769 ps, or 840 ps at the specification's grade) enters at the middle of the west edge and ``hclk`` (2 ns) at
 the south edge. Both are free running. ``rst_n`` and ``hresetn`` are
 synchronized inside the block on both edges, so they may change at any
 time. The sections on reset in the Specification give what each does.

@@ -753,9 +753,9 @@ Top        column, clear of its SRAMs                  22        24.3        23.
 A partition thus carries 180 spare gates and 20 spare flops, and the top
 198 gates and 22 flops, enough for about ten changes of ECO 1's size at
 each level where they fall apart. The spares are meant to take about 1% of
-a level's cell area. In the trial layout their 26.2 um2 are 1.00% of the
-partition's 2,618.9 um2 of standard cells, and their 28.9 um2 are 0.86%
-of the top's 3,343.9 um2. Standard cells are counted here as the cell
+a level's cell area. In release 1.2's layouts their 26.2 um2 are 1.04%
+of the partition's 2,514.5 um2 of standard cells, and their 28.9 um2 are
+0.86% of the top's 3,338.8 um2 (``make spares``). Standard cells are counted here as the cell
 checks count them, without fill, decap, taps and end caps.
 
 The clusters are inserted by each level's hook after global placement,
@@ -910,6 +910,26 @@ SRAM read (218 ps, derated 10%) into the               not among    none        
 eighteen-way AND (estimate)                            the worst                wires
 =====================================================  ===========  ==========  ===============================================
 
+Release 1.2's layouts reached the figures of the next table at SS, in ps,
+from the sign-off runs with the grade's limits and the project's flat
+timing, as the run record "Release 1.2 layouts and their sign-off" gives them.
+
+=====================================================  ===========  =============================================
+Path (release 1.2, SS)                                 Slack at     Where it now lies
+                                                       769 ps
+=====================================================  ===========  =============================================
+Top, worst path                                        +38.4        ``res_ready`` into the FIFO's fill level
+Partition, worst path                                  +29.6        ``scan_in`` into a scan input, mode ``func``
+Assembled block, flat                                  +24.7        a find-first-and-clear stage in each copy
+``wr_*`` across the boundary, flat                     +50.9        write register to the partitions
+``hit_*`` across the boundary, flat                    +72.6        hits to the merge
+=====================================================  ===========  =============================================
+
+The find-first-and-clear stage (``vector_out`` to ``index``) needed no
+change of its own. With the SLVT cells that the flow chose (10.6% of the
+partition's cells, 21.4% at the top) it keeps +24.7 ps in flat timing,
+the assembled block's worst setup path.
+
 In release 1.1 ``res_ready`` reached the clock-gate enables of the result
 FIFO's 21 slots (22 entries with the result register) through eight stages
 and 221 ps of data, and those gates sat near the root of the top's tree.
@@ -953,6 +973,10 @@ figures of the IR analysis stay as section 12 gives them. The static drop
 therefore grows by less than 9%, from 0.51% to below about 0.56% in a
 partition against its 1% share, and from 1.35% to below about 1.48% at the
 top against its 2% share.
+Release 1.2 reads 0.64% in a partition at 769 ps and 0.59% at 840 ps,
+above the expected 0.56% but within the share. The rise at 840 ps comes
+with the new layout rather than the period, and its cause was not traced.
+At the top the drop is 1.35% at 769 ps (VSS; VDD 1.27%).
 
 14 Risks and fallbacks
 ======================

@@ -42,4 +42,17 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-21  pcl_top   6d0a57b     ECO 1, S/O    +39.8      0          +10.9     0         0      3,308 um2   2026-12-21-eco1.rst
 2026-12-21  pcl_part  bd75a27     release 1.1   +52.6      0          +12.4     0         0      2,496 um2   2026-12-21-release-1.1.rst
 2026-12-21  pcl_top   bd75a27     release 1.1   +39.8      0          +10.9     0         0      3,308 um2   2026-12-21-release-1.1.rst
+2026-12-21  pcl_part  72290b2     routed, T1    -51.1      -52.1      +14.6     0         0      2,602 um2   2026-12-21-grade-trial.rst
+2026-12-21  pcl_part  81c6a3e     routed, T2    +2.5       0          +16.1     0         0      2,525 um2   2026-12-21-grade-trial.rst
+2026-12-21  pcl_top   3e46f82     routed, T2    +20.9      0          +10.1     0         0      3,288 um2   2026-12-21-grade-trial.rst
+2026-12-21  pcl_top   3e46f82     routed, T3    +31.1      0          +9.6      0         0      3,286 um2   2026-12-21-grade-trial.rst
+2026-12-21  pcl_part  6cf6efa     routed, P1    +7.2       0          +8.8      0         0      2,584 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_top   6cf6efa     routed, P1    +24.3      0          +10.5     0         0      3,355 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_part  6cf6efa     S/O 769, P1   n/a        n/a        -10.9     0         0      2,584 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_part  d9e987c     routed, P2    +24.6      0          +14.8     0         0      2,512 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_top   d9e987c     routed, P2    +26.7      0          +5.3      0         0      3,336 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_part  d9e987c     S/O 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_part  d9e987c     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_top   d9e987c     S/O 769       +38.4      0          +8.4      0         0      3,339 um2   2026-12-21-grade-full-pass.rst
+2026-12-21  pcl_top   d9e987c     S/O 840       +84.6      0          +8.4      0         0      3,339 um2   2026-12-21-grade-full-pass.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
