@@ -64,8 +64,8 @@ partition's own run to have judged the same GDS (check ``levels``). The
 first run of ``pcl_top`` started while the partition's run was emptying
 its folder and failed that check alone, and its power then left out the
 four partitions (38.9 mW); it was run again once the partition's run had
-passed. The table gives the first run's figures for it; the power and
-drop there leave out the partitions. Two runs were stopped by the out-of-memory killer when four
+passed, which gave SIGNOFF PASS with the figures of the table. Two runs
+were stopped by the out-of-memory killer when four
 sign-offs and the flat timing ran at once, and were started again.
 
 ==============  ======  ============  ===========  ==========  ========  =========  =======
@@ -74,10 +74,15 @@ Configuration   Period  Verdict       Setup (SS)   Hold (FF)   Power     IR drop
 pcl_part_1300   769     SIGNOFF PASS  +29.6        +14.5       143.7 mW  0.64%      28
 pcl_part        840     SIGNOFF PASS  +100.6       +14.5       138.0 mW  0.59%      28
 pcl_top_1300    769     SIGNOFF PASS  +38.4        +8.4        593.0 mW  1.35%      29
-pcl_top         840     FAIL levels   +84.6        +8.4        38.9 mW   1.13%      28
+pcl_top         840     SIGNOFF PASS  +84.6        +8.4        613.7 mW  1.41%      29
 ==============  ======  ============  ===========  ==========  ========  =========  =======
 
-The top's power counts the four partitions with their own runs' power.
+The top's power counts each of the four partitions with the power of a
+run of the partition, as sign-off does for a hardened block. Which of the
+two partition runs each top run took was not traced, and the top's figure
+at 840 ps came out higher than at 769 ps. The top's worst setup at 840 ps is in mode
+``shift`` (+84.6 ps); in ``func`` it is +109.4 ps at 840 ps and +38.4 ps
+(``res_ready`` into the FIFO's fill level) at 769 ps.
 The IR drop of the top is the worse of its two rails. Mutants and coverage
 were 100% at both levels (control mutants 100%), and every run reported
 no DRC and LVS as clean as a stock block.

@@ -2,120 +2,151 @@
 
 Sanicle-PCL is the multi-match packet classifier of one 800 Gb/s ingress
 pipeline of a security switch ASIC. It takes one 108-bit key with a 16-bit
-tag in every cycle of a 1.19 GHz clock, compares it with up to 1,024 ternary
-rules, and returns the first eight matching rules in priority order with the
-64-bit action of the first. Software writes the tables over AHB-Lite. The
-block is built in ASAP7 as one top level, `pcl_top`, with four hardened
-partitions, `pcl_part`, each holding 256 rules in eighteen 64x256 SRAMs.
+tag in every cycle of its core clock, compares it with up to 1,024 ternary
+rules, and returns the first eight matching rules in priority order with
+the 64-bit action of the first. Software writes the tables over AHB-Lite.
+The block is built in ASAP7 as one top level, `pcl_top`, with four
+hardened partitions, `pcl_part`, each holding 256 rules in eighteen 64x256
+SRAMs. The specification's clock is 1.19 GHz (840 ps); release 1.2 is laid
+out for a 1.30 GHz grade (769 ps) and is signed off at both.
 
 ![The assembled block, 562.68 x 534.60 um: four partitions around the top's column and channel, wiring of M2 to M7 from the merged GDS; the SRAMs have no layout and stay blank](doc/images/pcl_block.png)
 
 The assembled block is 562.68 um by 534.60 um (300,809 um2). It holds 77
 SRAM macros as placed, eighteen in each partition and five at the top,
-and 95,399 logic cells in release 1.1 (4 x 19,802 in the partitions and
-16,191 at the top, without taps, end caps and fill; release 1.0 had
-16,113 at the top), against the statement of work's estimate of about
-100,000 cells. Synthesis gives 13,376 cells a partition
-against the 22,000 estimated, because the find-first-and-clear stages are
-built as a log-depth prefix OR with a parallel encoder (Specification,
-sections 4.1 and 13); scan, hold cells and repair then add about 6,400
-cells to each.
+and 96,651 logic cells in release 1.2 (4 x 20,066 in the
+partitions and 16,387 at the top, spare cells included, without taps,
+end caps and fill), against the statement of work's estimate of about
+100,000 cells. Synthesis gives 13,294 cells a partition against the
+22,000 estimated, because the find-first-and-clear stages are built as a
+log-depth prefix OR with a parallel encoder (Specification, sections 4.1
+and 13); scan, hold cells, spares and repair then add the rest.
 
-**Status: signed off, release 1.1.** Release 1.1 is commit bd75a27:
-release 1.0 with one functional ECO on the routed top. A transfer to an
-AHB offset without a register is answered with ERROR, and `INFO` bits
-[7:4] give the revision (Interface, sections 7 and 9). The partition is
-unchanged. From a clean clone of the release commit, `make signoff` passed
-every step: SIGNOFF PASS for `pcl_part` (28 checks) and for the ECO top
-`pcl_top_eco1` (30), and every project check, the four-state run and the
-scan flushes on the ECO layout. `signoff run --release` gave SIGNOFF PASS
-at both levels with the figures of the table below
-(runs/2026-12-21-release-1.1.rst). Release 1.0 stays signed off at commit
-2b02462 and builds with the same targets. Commit 208994b, after the
-release, strengthens the ECO bench only.
+**Status: signed off by level at both grades, one project check missed,
+release 1.2 not yet made.** The layouts of commit d9e987c give SIGNOFF
+PASS at both levels with the 1.30 GHz grade's configurations
+(`pcl_part_1300`, 28 checks; `pcl_top_1300`, 29) and with the
+specification's (`pcl_part`, 28; `pcl_top`, 29). Flat timing
+passes at 769 ps and at 840 ps. One project check misses: the top tree's
+leaf spread is 41.3 ps at SS against its 25 ps share of the skew (total
+skew 41.3 ps against the 100 ps limit), listed in `signoff/pending`, so
+`make signoff` fails on it. `make signoff` whole from a clean clone and
+the release-mode runs were not made, so release 1.2 has no release commit.
+Release 1.1 (commit bd75a27) stays the released design. The figures
+below come from the runs named in each row, on the layouts of commit
+d9e987c.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is made as ECO 1 on the routed top of release 1.0, following
-the statement of work's rules for ECOs. The RTL and scripts of release
-1.0 stay as they are, so `make part` and `make top` rebuild its layouts
-byte for byte. The RTL change (three lines added, two changed in
-`pcl_ahb_regs`) and the bench and model changes are patches in `eco/`,
-which `make eco1-sources` applies to a copy of the tree. The ECO stage
-copies the fan-in cones of the three changed registers (`hresp`,
-`hreadyout`, `hrdata[4]`) from the patched netlist into the routed top:
-93 cells added, 15 removed, no cell moved, 177 nets routed again and 12
-neighbouring wires moved by the router, all within 10 um of a new cell.
-The sign-off configuration `signoff/pcl_top_eco1.toml` keeps ports, pins,
-pin order, outline, placement and the clock tree frozen against release
-1.0 and sets goals on the ECO's size. Equivalence is proved against the
-patched RTL, resynthesized.
+Release 1.2 is release 1.1's function implemented again from RTL for a
+core clock of 769 ps, with spare cells in both levels. Ports, the
+function at every port, the latency, the outlines and every other target
+of the specification are those of release 1.1. What changed:
 
-![ECO 1: the 93 new cells (red) in the column between the partitions, from y = 5 um near the AHB pins to y = 165 um above the register block](doc/images/pcl_top_eco1.png)
+- ECO 1 is merged into the RTL, the testbench and the model: a transfer to
+  an AHB offset without a register gets ERROR, and `INFO` bits [7:4] read
+  revision 1 (Interface, sections 7 and 9). The testbench and model are
+  release 1.1's. ECO 1's configuration and targets stay in release 1.1's
+  commit; the ECO scripts take their patch, registers and start database
+  as inputs (`make eco`, tools/README.rst, section 7).
+- The result FIFO's slot clock gates open on every arriving result, so
+  that `res_ready`, release 1.1's worst path at the top, no longer reaches
+  them; `res_ready` stays unregistered and the credit loop, the 22 entries
+  and the pipeline are unchanged (Specification, section 13.2).
+- The partition's port budgets are derived again for 769 ps from flat
+  timing, with hold budgets of +20 ps on inputs from registers, -10 ps on
+  `scan_in` and -45 ps on the key outputs (Partition budgets, sections 3
+  to 6). The partition's hold cells fell from 7.35% to 5.74% of its
+  cell area.
+- Spare cells: 20 clusters in the partition and 22 along the top's column
+  (section Spare cells below, Specification, section 11.4).
+- The clock trim may resize the buffer above a clock gate. That took the
+  first top at 769 ps within its leaf-spread share, but not the release
+  layout's top (Open items).
+- Sign-off runs with the specification's configurations
+  (`signoff/pcl_part.toml`, `signoff/pcl_top.toml`, the core clock read at
+  840 ps) and the grade's (`signoff/pcl_part_1300.toml`,
+  `signoff/pcl_top_1300.toml`, at 769 ps) on the same databases. Both
+  pairs share each level's implementation settings
+  (`signoff/pcl_*.impl.toml`).
 
-The figures below are those of the delivered design, the ECO top with the
-partition of release 1.0, from the runs of runs/2026-12-21-eco1.rst at
-commit 6d0a57b. The release-mode runs of commit bd75a27 gave the same
-figures to the last digit printed.
-What changed at the top: setup slack at sign-off fell from +44.4 to
-+39.8 ps on a `res_ready` path that the ECO does not touch, because the
-clock of the register that the input delay refers to arrives 2.2 ps later
-with the new wires beside it; hold moved from +11.1 to +10.9 ps. The
-clocks, the budgets and flat timing moved by less than 1 ps. What stays
-open is listed under Open items.
+The runs are in runs/2026-12-21-grade-trial.rst (first layouts at 769 ps)
+and runs/2026-12-21-grade-full-pass.rst (the release 1.2 layouts and
+their sign-off), which give the worst paths before and after each
+change, the SLVT share and cell area of each level, and what was not run.
+No violation was left for the scripted ECO stage to fix.
 
-## Release 1.0
+## Releases 1.0 and 1.1
 
-Release 1.0 is commit 2b02462. From a clean clone of it, `make signoff`
-rebuilt both levels from RTL to GDS and passed every step: SIGNOFF PASS
-for `pcl_part` (28 checks) and `pcl_top` (29), flat timing, the clocks at
-SS and FF, the budgets, the cell checks, the stand-alone constraints and
-their read-back, the four-state run and the scan shift of every chain.
-`signoff run --release` then gave SIGNOFF PASS at both levels with the
-same figures (runs/2026-12-21-release-1.0.rst). Its top keeps its own
-sign-off target, `make signoff-pcl_top`.
+Release 1.0 is commit 2b02462 and release 1.1, release 1.0 with ECO 1 on
+the routed top, is commit bd75a27. Each is rebuilt and signed off from a
+clean clone of its commit, with the build folder empty or a link to an
+empty folder:
+
+    git clone <repository> pcl && cd pcl && git checkout 2b02462   # or bd75a27
+    make signoff
+
+Release 1.0's run gave SIGNOFF PASS for `pcl_part` and `pcl_top`
+(runs/2026-12-21-release-1.0.rst), release 1.1's for `pcl_part` and the
+ECO top `pcl_top_eco1` (runs/2026-12-21-release-1.1.rst), each with every
+project check.
 
 ## Targets and results
 
-Each row gives a target of the specification, its limit and the measured
-figure of the delivered design (release 1.1: the ECO top with the
-partition of release 1.0) with the run that made it. The top's sign-off
-figures come from the two sign-off runs of the ECO top in
-runs/2026-12-21-eco1.rst, the partition's from its sign-off run on the
-same commit, and the checks from `make eco1-checks`. Slack is at SS
-(0.63 V, 100 C) with 5% OCV for setup, and at FF for hold. The clock
-targets hold at both corners.
+Each row gives a target of the specification, its limit and the figures
+of release 1.2's layouts at the 1.30 GHz grade (769 ps) and at the
+specification's 1.19 GHz (840 ps), with the run that made them. The
+sign-off figures come from the sign-off runs of commit 7e35431 on the
+layouts of commit d9e987c (runs/2026-12-21-grade-full-pass.rst), the
+checks from `make checks` on the same layouts. Slack is at SS (0.63 V,
+100 C) with 5% OCV for setup, and at FF for hold. Rows without a period
+do not depend on it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup / hold, partition | 0 | +52.6 ps SS / +12.4 ps FF | sign-off of pcl_part |
-| Core clock, setup / hold, top | 0 | +39.8 ps SS / +10.9 ps FF (1.0: +44.4 / +11.1) | sign-off of pcl_top_eco1 |
-| Flat timing, func, setup / hold | 0 | +44.8 ps SS / +11.6 ps FF | `make eco1-checks` |
-| Flat timing, shift (100 MHz), setup / hold | 0 | +222.9 ps SS / +11.6 ps FF | `make eco1-checks` |
-| Insertion, clk pin to every flop and SRAM | 595 ps | 453.4 ps SS, 307.6 ps FF | `make eco1-checks` |
-| Skew over every flop and SRAM | 100 ps | 30.2 ps SS, 23.0 ps FF | `make eco1-checks` |
-| Arrival at the five taps | within 20 ps | 3.7 ps SS, 12.5 ps FF | `make eco1-checks` |
-| Leaf spread in each tree (share of the skew, at SS) | 25 ps | 22.6 ps worst, top 19.9 ps | `make eco1-checks` |
-| Top's tree against the partitions' mean (share, at SS) | 10 ps | -6.4 ps (FF +17.3 ps, not a limit) | `make eco1-checks` |
-| Scan chains, longest clk chain against their mean (project goal) | within 10% | 1,627 flops in each of the ten clk chains | `make eco1-scan-sim` |
-| Hold buffers, share of cell area | under 10% | 7.35% partition, 0.66% top | `make eco1-checks` |
-| SLVT share of cells | 32% | 6.56% partition, 17.44% top | `make eco1-checks` |
-| Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | sign-off of pcl_part |
-| Die area goals | partition 66,500 to 69,500 um2, top at most 306,000 um2 | 68,309 um2, 300,809 um2 | sign-off of each level |
-| Top channels | 12 um, plain | 11.88 um, no logic in them | `make eco1-checks` |
-| Key hops between partitions (derived bound) | 76 um | 49.2, 40.9, 46.0 um | `make eco1-checks` |
-| Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met; both rails on M8 and M9 | sign-off, `make eco1-checks` |
-| Static IR drop, partition share | 1% | 0.51% | sign-off of pcl_part |
-| Static IR drop, top share | 2% | VDD 1.27%, VSS 1.35% | sign-off of pcl_top_eco1 |
-| Throughput | 1 key per cycle | 1.000 | bench, `+test=workload` |
-| Latency, key accepted to result valid | 22 cycles | 19 | bench, `+test=workload` |
-| Cells, partition (synthesized) | 44,000 | 13,376 | sign-off of pcl_part |
-| Cells, top (synthesized) | 24,000 | 11,539 (1.0: 11,534) | sign-off of pcl_top_eco1 |
-| Mutants caught, partition / top | 85%, control 70% | 100% / 100% (control 95.0% / 100%) | sign-off of each level |
-| Line and branch coverage | 90% | 100% / 100% | sign-off of each level |
-| ECO 1: cells added, removed, resized, moved (project goals) | 93, 15, 0, 0 | 93, 15, 0, 0 | frozen check of pcl_top_eco1 |
-| ECO 1: nets routed again (project goal) | 211 | 204 | frozen check of pcl_top_eco1 |
-| ECO 1: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged | frozen check of pcl_top_eco1 |
+| Target | Limit | 769 ps | 840 ps | Run |
+|---|---|---|---|---|
+| Core clock, setup / hold, partition | 0 | +29.6 / +14.5 ps | +100.6 / +14.5 ps | sign-off of pcl_part_1300, pcl_part |
+| Core clock, setup / hold, top | 0 | +38.4 / +8.4 ps | +109.4 / +8.4 ps | sign-off of pcl_top_1300, pcl_top |
+| Flat timing, func, setup / hold | 0 | +24.7 / +5.4 ps | +95.7 / +5.4 ps | `make checks` |
+| Flat timing, shift (100 MHz), setup / hold | 0 | +120.4 / +5.4 ps | | `make checks` |
+| Insertion, clk pin to every flop and SRAM | 595 ps | 478.9 ps SS, 337.6 ps FF | | `make checks` |
+| Skew over every flop and SRAM | 100 ps | 41.3 ps SS, 50.5 ps FF | | `make checks` |
+| Arrival at the five taps | within 20 ps | 2.6 ps SS, 9.5 ps FF | | `make checks` |
+| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 41.3 ps: missed, listed in signoff/pending | | `make checks` |
+| Top's tree against the partitions' mean (share, at SS) | 10 ps | -3.2 ps (FF +16.9 ps, not a limit) | | `make checks` |
+| Partition port budgets in flat timing | 0 | worst setup +50.9 ps (wr), hold +27.3 ps (scan_in) | | `make checks` |
+| Scan chains, longest clk chain against their mean (project goal) | within 10% | 1,637 or 1,638 flops in each of the ten clk chains, spares included | | `make scan-sim-top` |
+| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.60% top | | `make checks` |
+| SLVT share of cells | 32% | 10.58% partition, 21.41% top | | `make checks` |
+| Spare cells, share of cell area (plan) | about 1% | 1.04% partition, 0.86% top | | `make spares` |
+| Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | | sign-off of pcl_part |
+| Die area goals | partition 66,500 to 69,500 um2, top at most 306,000 um2 | 68,309 um2, 300,809 um2 | | sign-off of each level |
+| Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met | | sign-off, `make checks` |
+| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 593.0 mW | 138.0 / 613.7 mW | sign-off of each level |
+| Static IR drop, partition share | 1% | 0.64% | 0.59% | sign-off of pcl_part_1300, pcl_part |
+| Static IR drop, top share | 2% | VDD 1.27%, VSS 1.35% | VDD 1.32%, VSS 1.41% | sign-off of pcl_top_1300, pcl_top |
+| Throughput | 1 key per cycle | 1.000 | 1.000 | bench, `+test=workload` |
+| Latency, key accepted to result valid | 22 cycles | 19 | 19 | bench, `+test=workload` |
+| Cells, partition / top (synthesized) | 44,000 / 24,000 | 13,294 / 11,578 | | sign-off of each level |
+| Mutants caught, partition / top | 85%, control 70% | 100% / 100% (control 100% / 100%) | | sign-off of each level |
+| Line and branch coverage | 90% | 100% / 100% | | sign-off of each level |
+
+## Spare cells
+
+Each level carries spare cells for metal-only changes, placed after
+global placement in clusters of two INVx2, a BUFx4, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI22x1 and a scan flop, with a low and a high tie
+(Specification, section 11.4). Every spare input and the flop's D pin are
+on the low tie, the gates' outputs are open, and the spare flops are on
+`clk` and in the scan chains. The table is `make spares` on the release
+1.2 layouts.
+
+| Level | Clusters | Gates | Flops | Ties | Area | Share of cell area |
+|---|---|---|---|---|---|---|
+| pcl_part (each copy) | 20 | 180 | 20 | 40 | 26.2 um2 | 1.04% |
+| pcl_top | 22 | 198 | 22 | 44 | 28.9 um2 | 0.86% |
+
+![Spare clusters (red) of the partition on its final layout](doc/images/pcl_part_spares.png)
+![Spare clusters (red) along the top's column](doc/images/pcl_top_spares.png)
 
 ## Layout of the repository
 
@@ -125,14 +156,13 @@ targets hold at both corners.
 | `sim/` | the project's simulation models of the kit's SRAMs and clock-gate cell |
 | `model/` | reference model (SystemVerilog), the testbench's scoreboard |
 | `tb/` | self-checking top-level testbench, the partition bench and the scan shift benches of both levels |
-| `constraints/` | SDC of each level, modes func and shift |
-| `flow/` | floorplan, power grid, pin, scan, clock and routing scripts and settings by stage, and the writer of the stand-alone constraints |
+| `constraints/` | SDC of each level, modes func and shift, the core clock at 769 ps or at `CLK_PERIOD_PS` |
+| `flow/` | floorplan, power grid, pin, scan, spare, clock and routing scripts and settings by stage, the ECO stage and the writer of the stand-alone constraints |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `eco/` | the patches of ECO 1 (RTL, and the bench and model), applied to a copy of the tree |
-| `designs/`, `signoff/` | sign-off configuration of each level and of the ECO top, the locked limits and the pending list |
+| `designs/`, `signoff/` | sign-off configurations of both levels at both grades, their shared implementation settings, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, partition budgets |
 | `runs/` | table of runs, a record of each run that decided something, and the sign-off figures |
-| `scripts/` | the project's own checks, the generator of the top's bump feed points, the block picture and the path excerpts of the run records |
+| `scripts/` | the project's own checks, the spare report and picture, the generator of the top's bump feed points, the ECO's cone and wire scripts, the sign-off step runner and the pictures |
 | `tests/cases/` | the good and bad figure sets of the report scripts, with their generator |
 
 ## Use
@@ -147,90 +177,92 @@ The test command is `make test`, which CI runs. Other targets:
 
 | Command | What it does |
 |---|---|
-| `make test` | lint, the report scripts on good and bad figures (`make test-checks`), the four-state run, the bench in the four-state simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels and of the ECO top, the partition flow through placement with its CI checks and equivalence, the floorplan check and the early sign-off runs of both levels |
+| `make test` | lint, the report scripts on good and bad figures (`make test-checks`), the four-state run, the bench in the four-state simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels (once, since both grades share RTL and bench), the partition flow through placement with its CI checks and equivalence, the floorplan check and the early sign-off runs of both levels at both grades |
 | `make sim`, `make sim-verilator`, `make sim-part`, `make xprop` | the twelve bench runs in each simulator, the partition bench, the four-state run |
 | `make part`, `make top` | each level from synthesis to its final layout, its LEF and Liberty views, its scan shift simulation, the equivalence of its routed netlist with its RTL and, at the top, the tap arrival reports at SS and FF |
 | `make sdc-part`, `make sdc-top`, `make check-sdc` | the stand-alone constraints of each level and mode, and their read-back against the project's constraints |
-| `make checks` | flat timing, the clock report at SS and FF, the boundary slack against the budgets, the cell checks and the stand-alone constraints with their check |
-| `make eco1` | ECO 1 on the routed top of release 1.0: the patched copy synthesized and proved, the ECO stage, equivalence of the result, its reports, the slack at the changed endpoints before and after, the wires it changed and its views |
-| `make eco1-checks`, `make eco1-sdc`, `make eco1-xprop`, `make eco1-scan-sim` | the project's checks, the stand-alone constraints, the four-state run and the scan flush, on the ECO top |
-| `make signoff` | both levels of release 1.0 from a clean build to GDS, ECO 1 on the top, the sign-off command on the partition and on the ECO top, and the project's checks on the ECO layout; `make signoff-pcl_top` signs off release 1.0's top |
-| `make image-block`, `make image-eco1` | the pictures above, from the GDS of release 1.0's top and of the ECO top |
+| `make checks` | flat timing at 769 and 840 ps, the clock report at SS and FF, the boundary slack against the budgets, the cell checks and the stand-alone constraints with their check |
+| `make xprop-final` | the four-state run on the routed netlists |
+| `make spares`, `make image-spares` | the spare cells of both levels by kind, and their pictures |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command with the four configurations, the project's checks at both periods, the four-state runs and the scan flushes |
+| `make eco ECO=... ECO_PATCHES=... ECO_REGISTERS=...` | a functional ECO on the routed top (tools/README.rst, section 7) |
+| `make image-block` | the picture above, from the top's GDS |
 
 `build/` is made by the flow; a link to a folder elsewhere keeps large runs
 out of the checkout.
 
 ## Open items
 
-`signoff/pending` lists no item. What stays open are limits of the
-estimates, margins found thin, two changes that were tried and not kept,
-and what ECO 1 left as it is.
+`signoff/pending` lists one item, the top tree's leaf spread in the
+project's clock check. What else stays open is the release run, the
+limits of the estimates, margins found thin, and what the new layout left
+as it was.
 
+- **Release 1.2 run.** `make signoff` whole from a clean clone and `signoff run
+  --release` with the four configurations were not run. A whole run takes
+  about two and a half hours here with the four sign-offs, and it would
+  fail on the clock check below in any case. The clean-clone CI replay of
+  commit 7e35431 passed (12 steps).
 - **Bench, short core resets.** Run with other seeds and AHB periods
   than the twelve sign-off runs, `+test=core_reset +seed=2 +hclk_ns=2.0`
   fails with `STATUS.LOST reads 0`. Its core resets of 1 to 3 `clk`
   cycles are shorter than the 6 ns that the interface asks for, and the
   bench still expects `LOST` set when a commit was accepted just before.
-  The fault is the bench's and is in release 1.0's bench too; none of the
-  sign-off runs reaches it, and it is not mended yet.
-- **ECO 1.** The ECO copies whole fan-in cones, so it adds 93 cells where
-  a hand-made patch on the three D pins would need about ten, and its new
-  cells stand over 160 um of the column, from the AHB pins to the
-  register block. They are neither sized nor buffered, since the AHB
-  clock's slack did not ask for it (151 ps of setup left at the
-  `hreadyout` register). The new wires beside the clock tree in the column
-  moved the top's sign-off setup slack from +44.4 to +39.8 ps on an
-  untouched `res_ready` path (runs/2026-12-21-eco1.rst, section 4). The
-  goal on rerouted nets was set at 200 before the first run and missed at
-  204, because the check counts removed nets too; it is now 211, with the
-  derivation in the configuration.
-
+  The fault is the bench's and is in release 1.0's and 1.1's bench too;
+  the bench is locked at release 1.1's, none of the sign-off runs reaches
+  it, and it is not mended.
 - **Estimates.** The SRAMs have the kit's single typical-only views
   (derated 10%) and no layout, so their timing, power and IR drop are
   estimates, and DRC and LVS treat them as black boxes. Sign-off's IR
   analysis draws each partition's power along its centre line; the top's
   grid and bump array are laid out for that (see the integration notes).
+- **IR drop in the partition.** The plan expected the partition's static
+  drop below about 0.56% at 769 ps. Release 1.2's partition reads
+  0.59% at 840 ps and 0.64% at 769 ps (release 1.1: 0.51% at 840 ps),
+  within the 1% share. The rise at 840 ps comes with the new layout, not
+  with the period, and its cause was not traced.
 - **Routing reserve at the centre crossing.** Global routing at the top
-  keeps 15% of M2 and M4 and nothing on M3. With 15% on M3 as well, the
-  gcell at u_part0's inner corner (x and y 261.06 to 261.63 um) is one
-  track short: the hop from `u_part0` to `u_part1` fills its vertical
-  edge, and 18 of `u_part0`'s key input bits crossed it from input-stage
-  cells in a 1.1 um strip beside the corner. Keep-outs that fill the strip
-  routed clean with 15% on M2 to M4, but the top's tree then came out
-  26.8 ps wide as routed, over its 25 ps share, so they were not kept
-  (runs/2026-12-21-closure.rst).
-- **Partition budgets.** Flat timing shows the input hold budgets of the
-  key and the top's inputs conservative by 38 to 51 ps, and the `scan_in`
-  hold budget about 5 ps optimistic (flat slack still +26.4 ps). A
-  partition rebuilt with changed budgets saved 137 hold cells, but the top
-  on it did not route clean, so the budgets stand (Partition budgets,
-  section 6).
-- **Thin margins.** Hold at FF is +10.9 ps in the top's sign-off (+11.6 ps flat), on a scan link
-  between two leaves of the result FIFO's tree; the tap spread at FF is
-  12.5 ps of 20; at FF the top's tree runs 17.3 ps behind the partitions'
-  mean below the taps while its tap is early by about as much, so the mean
-  insertions agree. The top's layout is sensitive: rebuilt on other
-  upstream changes, its tree's leaf spread ranged from 19.9 to 26.8 ps.
-- **Partition clock skew in sign-off.** Sign-off's clock skew figure of
-  the partition reads 25.5 ps, beside the 25 ps leaf-spread share;
-  sign-off gives that figure no limit. On the specification's flat
-  measure the partitions' leaf spread is 22.6 ps. The project has no check
-  of its own on sign-off's figure.
+  keeps 15% of M2 and M4 and nothing on M3, as in release 1.1, and release
+  1.2's top routed with no overflow left and no DRC. A reserve on M3 was
+  not tried again on the new layout, so the finding of
+  runs/2026-12-21-closure.rst (the gcell at `u_part0`'s inner corner one
+  track short with 15% on M3) stands.
+- **Leaf spread of the top's tree (pending).** The project's clock
+  check fails on the top tree's leaf spread, 41.3 ps at SS against its
+  25 ps share (signoff/pending, runs/2026-12-21-grade-full-pass.rst,
+  section 4). 153 of the top's sinks arrive more than 12.5 ps after its
+  mean, most of them result FIFO slot registers behind their split clock
+  gates. The clock trim now passes a clock gate and may resize the buffer
+  above it, which took the first layout at 769 ps from 31.2 to 24.2 ps,
+  but on release 1.2's top it found no size that helped after routing,
+  and the final extraction reads 8 ps more than the trim's estimate. The
+  spread still depends on where the tree builder puts the FIFO's gates.
+- **Thin margins.** Hold at FF is +8.4 ps in the top's sign-off and
+  +5.4 ps in flat timing, on the register path from the last merge stage
+  to the action stage (`merge[3].u_merge.out_rules[40]` to
+  `action_rules[40]`); in release 1.1 the thinnest was a scan link
+  between two leaves of the result FIFO's tree, which now has more. The
+  flow's hold margin was not raised.
+- **ECO stage and spares.** The ECO stage (`make eco`) still copies whole
+  fan-in cones as new cells and does not yet draw on the spare cells,
+  whose use the specification describes (section 11.4). No timing ECO was
+  needed on release 1.2, since the second full pass left no violation, so
+  the scripted ECO stage was not run on this layout.
+- **Spare share at the top.** The top's spares take 0.86% of its cell
+  area against the plan's "about 1%", because their number follows from
+  the reach of a cluster along the column (Specification, section 11.4).
 - **Lock check in a clean clone.** `signoff lock` passes in the project's
-  checkout. In a clean clone the lock check had nothing to compare and
-  was reported not applicable.
+  checkout. In a clean clone outside it the lock check has nothing to
+  compare and is reported not applicable.
 
-What is closed: ECO 1 (the patch, the ECO stage on the routed top, its
-frozen check and goals, equivalence with the patched RTL, the bench with
-the new checks, mutants and coverage, the four-state run and the scan
-flush on the ECO netlist, and every project check on the ECO layout); the
-specification, interface, integration notes and review table; the reference model, RTL and both benches (mutants and
-coverage at 100%, control mutants 95% and 100%); constraints by mode, the
-stand-alone constraints of each level and mode with their read-back, and
-the partition budgets against flat timing; both levels from RTL to GDS
-with their views, each giving SIGNOFF PASS with the outline goals met;
-scan chains balanced at 1,627 flops and flushed on the final netlists;
-the top's IR drop; the key hops; logic kept out of the channels; the clock
-targets at SS and FF and the skew shares at SS; equivalence of the routed
-netlists of both levels with their RTL; flat timing; the project's own
-checks; CI.
+What is closed: ECO 1's function merged into RTL, bench and model, with
+the ECO scripts kept for the next change; the specification, interface,
+integration notes, budgets and review table for the grade; the result
+FIFO change and the re-derived partition budgets; spare cells in both
+levels, stitched and flushed; both levels from RTL to GDS at 769 ps,
+SIGNOFF PASS with the grade's configurations at both levels and with the
+specification's at the partition, and the top with the specification's as
+the table gives; flat timing at 769 and 840 ps, the budgets, the cell
+checks, the stand-alone constraints, the four-state runs and the scan
+flush; CI. Sign-off's clock skew figure of the partition, 25.5 ps beside
+the 25 ps share in release 1.1, is 23.2 ps.
