@@ -241,8 +241,8 @@ as it was.
   +5.4 ps in flat timing, on the register path from the last merge stage
   to the action stage (`merge[3].u_merge.out_rules[40]` to
   `action_rules[40]`); in release 1.1 the thinnest was a scan link
-  between two leaves of the result FIFO's tree, which now has more. The
-  flow's hold margin was not raised.
+  between two leaves of the result FIFO's tree, and those links were not
+  measured apart on this layout. The flow's hold margin was not raised.
 - **ECO stage and spares.** The ECO stage (`make eco`) still copies whole
   fan-in cones as new cells and does not yet draw on the spare cells,
   whose use the specification describes (section 11.4). No timing ECO was
