@@ -32,6 +32,30 @@ proc driving_gate {iterm} {
   return $inst
 }
 
+# Other threshold flavours of a cell, with the same footprint and pins,
+# that the timer knows. A swap between them needs no new wiring.
+proc cell_flavors {inst} {
+  set db [ord::get_db]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|R|L)$} $name -> base own]} {
+    return {}
+  }
+  set found {}
+  foreach flavor {SL R L} {
+    set master [$db findMaster $base$flavor]
+    if {$flavor ne $own && $master ne "NULL" && [llength [get_lib_cells -quiet */$base$flavor]]} {
+      lappend found $master
+    }
+  }
+  return $found
+}
+
+# Sizes or flavours that a clock buffer may take: the list given, or with
+# the word flavors, the cell's other threshold flavours
+proc trim_masters {inst masters} {
+  return [expr {$masters eq "flavors" ? [cell_flavors $inst] : $masters}]
+}
+
 # Buffers of the tree from a leaf upwards, as far as they may be resized.
 # A clock gate is passed, not resized, so that a gated branch that comes
 # out late or early can be moved by the buffer above its gate.
@@ -109,8 +133,12 @@ proc sinks_below {inst sinks} {
 #              grow, and is taken back at once otherwise. 0: the changes
 #              of a round are made together, and the round is taken back
 #              if the spread grows.
-# Returns the buffers that were resized.
-proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
+#   anchor     mean: the window is centred on the sinks' mean. late: it
+#              ends at the latest sink, for changes that can only delay a
+#              leaf, such as threshold swaps of buffers that are already
+#              the fastest flavour.
+# Returns the buffers that were resized and kept so.
+proc even_clock_leaves {sinks masters limit rounds estimate {each 0} {anchor mean}} {
   set members [dict create]
   set leaves [dict create]
   foreach iterm $sinks {
@@ -120,14 +148,19 @@ proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
       dict lappend leaves $leaf $iterm
     }
   }
-  set resized {}
+  set first [dict create]
   set times [sink_arrivals $sinks]
   set start [spread_of $times]
   set spread $start
   for {set round 0} {$round < $rounds && $spread > $limit} {incr round} {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set low  [expr {$mean - $limit / 2.0}]
-    set high [expr {$mean + $limit / 2.0}]
+    if {$anchor eq "late"} {
+      set high [tcl::mathfunc::max {*}$times]
+      set low  [expr {$high - $limit}]
+    } else {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low  [expr {$mean - $limit / 2.0}]
+      set high [expr {$mean + $limit / 2.0}]
+    }
     set total [window_excess $times $low $high]
     set touched {}
     set undo {}
@@ -146,7 +179,7 @@ proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
         set below [expr {$inst eq $leaf ? $group : [sinks_below $inst $members]}]
         set original [$inst getMaster]
         set base [window_excess [sink_arrivals $below] $low $high]
-        foreach master $masters {
+        foreach master [trim_masters $inst $masters] {
           if {$master eq $original} {
             continue
           }
@@ -181,7 +214,9 @@ proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
       }
       lappend undo $inst $original
       lappend touched $inst
-      lappend resized $inst
+      if {![dict exists $first $inst]} {
+        dict set first $inst $original
+      }
       incr changes
     }
     if {$changes == 0} {
@@ -204,6 +239,14 @@ proc even_clock_leaves {sinks masters limit rounds estimate {each 0}} {
     set spread [spread_of $times]
   }
   puts [format "clock trim: leaf spread %.1f to %.1f ps" $start $spread]
+  # A cell counts as resized only if it ends on another master than it
+  # started with, since a round taken back restores its cells
+  set resized {}
+  dict for {inst original} $first {
+    if {[$inst getMaster] ne $original} {
+      lappend resized $inst
+    }
+  }
   return [lsort -unique $resized]
 }
 
@@ -234,4 +277,62 @@ proc clock_tree_cells {nets} {
     }
   }
   return $cells
+}
+
+# Location of a pin, in database units
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# The tree builder places a branch's buffers at the points of its own
+# topology, which for a gate whose registers lie in two distant groups can
+# be far from both the buffer's driver and its loads: the clock then runs
+# out to the buffer and back. Each buffer of the trees below the given
+# nets that stands more than reach um outside the box of its driver's
+# output and its loads moves to the nearest point of that box. Cells whose
+# names match skip are left where they are. The caller legalizes.
+# Returns the buffers that moved.
+proc relocate_clock_buffers {nets reach skip} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [clock_tree_cells $nets] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [string match $skip [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set points [list [pin_location [$input getFirstOutput]]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [pin_location $iterm]
+      }
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set to_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set to_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set distance [expr {double(abs($to_x - $x) + abs($to_y - $y)) / $units}]
+    if {$distance <= $reach} {
+      continue
+    }
+    $inst setLocation [expr {$to_x - [$box dx] / 2}] [expr {$to_y - [$box dy] / 2}]
+    puts [format "clock buffers: %s moved %.1f um to %.1f, %.1f" [$inst getName] $distance \
+      [expr {double($to_x) / $units}] [expr {double($to_y) / $units}]]
+    lappend moved $inst
+  }
+  puts "clock buffers: [llength $moved] moved nearer their driver and loads"
+  return $moved
 }

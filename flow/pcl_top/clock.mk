@@ -55,6 +55,10 @@ export CLOCK_TREE_OPTIONS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BU
 # Clock gates with more registers than this are split by location
 export CLOCK_GATE_LIMIT = 40
 
+# A tree buffer further than this (um) outside the box of its driver and
+# loads moves into that box after the tree is built
+export CLOCK_BUFFER_REACH = 20
+
 export PRE_CTS_TCL  = $(TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 

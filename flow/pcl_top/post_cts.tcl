@@ -31,6 +31,20 @@ proc figures {} {
             $::env(HTREE_CLOCK) $::env(VIEW_LATE_DERATE)]
 }
 
+# ------------------------------------------------------------------------
+# Buffers off their branch
+# ------------------------------------------------------------------------
+
+# The action stage's gate clocks four registers 55 to 70 um south of it
+# and the rest 65 to 170 um north. Its tree came out with a buffer 66 um
+# beyond its one leaf, and its registers 15 to 29 ps after the mean once
+# routed.
+source $::env(COMMON_SCRIPTS)/clock_trim.tcl
+set clock_roots [lmap port [list $::env(HTREE_CLOCK) hclk] {[$block findBTerm $port] getNet}]
+if {[llength [relocate_clock_buffers $clock_roots $::env(CLOCK_BUFFER_REACH) htree*]]} {
+  detailed_placement
+}
+
 route_estimate
 set figures [figures]
 write_tap_report $figures $::env(REPORTS_DIR)/tap_arrival_built.rpt "Tap arrival as the tree was built"
@@ -39,7 +53,6 @@ write_tap_report $figures $::env(REPORTS_DIR)/tap_arrival_built.rpt "Tap arrival
 # Leaf spread
 # ------------------------------------------------------------------------
 
-source $::env(COMMON_SCRIPTS)/clock_trim.tcl
 set sinks [clock_sinks $::env(HTREE_PARTITION) $::env(HTREE_CLOCK)]
 even_clock_leaves $sinks [lmap name $::env(CLOCK_TRIM_BUFFERS) {htree_master $name}] \
   $::env(CLOCK_LEAF_SPREAD) $::env(CLOCK_TRIM_ROUNDS) {estimate_parasitics -global_routing}

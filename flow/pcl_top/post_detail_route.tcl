@@ -29,55 +29,23 @@ write_tap_report [routed_figures] $::env(REPORTS_DIR)/tap_arrival_routed.rpt "Ta
 # ------------------------------------------------------------------------
 
 # The tree was evened out on global routes. Extracted, its leaves spread
-# about 7 ps wider, mostly from coupling along the column. Its buffers are
-# sized once more on the extracted wires, which stay as they are while
-# sizes are tried, since the wires of a resized cell no longer reach its
-# pins until routed again. The resized cells alone may move to legal
-# places, and their nets are routed again.
+# wider, mostly from coupling along the column: release 1.2's first top
+# went from 25.7 ps to 33.3 ps. Resizing a buffer here would move its pins
+# and call for its nets to be routed again, and the new routes shift the
+# arrivals once more (the same top read 41.2 ps after 85 clock nets were
+# routed again with their buffers' sizes unchanged). So the tree's buffers
+# only change threshold flavour, which keeps footprint, pins and wires:
+# the arrivals that the trim reads on the extracted wires are those of the
+# final layout. A slower flavour only delays a leaf, so the window ends at
+# the latest sink and early leaves are brought up to it.
 set tree_cells [lmap inst [clock_tree_cells [lmap port [list $::env(HTREE_CLOCK) hclk] {[$block findBTerm $port] getNet}]] \
                   {expr {[string match htree* [$inst getName]] ? [continue] : [$inst getName]}}]
 unset_dont_touch [get_cells $tree_cells]
-global_route -start_incremental
-
 set sinks   [clock_sinks $::env(HTREE_PARTITION) $::env(HTREE_CLOCK)]
-set masters [lmap name $::env(CLOCK_TRIM_BUFFERS) {$db findMaster $name}]
-set resized [even_clock_leaves $sinks $masters $::env(ROUTED_LEAF_SPREAD) $::env(CLOCK_TRIM_ROUNDS) list]
-
-if {[llength $resized]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set nets {}
-  foreach inst $resized {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_trim.rpt -verbose 0
-  puts "post route: [llength $resized] clock buffers resized, [llength $nets] nets routed again"
-} else {
-  global_route -end_incremental
-}
+set swapped [even_clock_leaves $sinks flavors $::env(ROUTED_LEAF_SPREAD) $::env(CLOCK_TRIM_ROUNDS) list 1 late]
+puts "post route: [llength $swapped] clock buffers changed threshold flavour, no net routed again"
 set_dont_touch [get_cells $tree_cells]
 
-extract_for_timing
 write_tap_report [routed_figures] $::env(REPORTS_DIR)/tap_arrival_routed.rpt "Tap arrival as routed, tree evened out"
 report_worst_slack -max
 report_worst_slack -min
