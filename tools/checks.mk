@@ -178,8 +178,11 @@ signoff_pair   = $(if $(filter 1,$(SIGNOFF_PAIRS)),$(2)signoff-$(1)+signoff-$(1)
 SIGNOFF_STEPS  = part $(call signoff_pair,pcl_part,top+) $(call signoff_pair,pcl_top) \
                  $(CHECK_TARGETS) xprop+xprop-final+scan-sim-part+scan-sim-top
 
+# SIGNOFF_FLAGS=--release judges each configuration with the release bars,
+# with nothing left open.
+SIGNOFF_FLAGS ?=
 signoff-pcl_part signoff-pcl_top signoff-pcl_part_1300 signoff-pcl_top_1300:
-	signoff run signoff/$(@:signoff-%=%).toml
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS)
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
