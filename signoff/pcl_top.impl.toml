@@ -27,12 +27,8 @@ model = ["sim/fakeram7_256x32.v"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# Hardened partition, four copies; its RTL is among the design's files
-[[macro]]
-name = "pcl_part"
-lef  = "build/pcl_part/pcl_part.lef"
-gds  = "build/pcl_part/final.gds"
-lib  = { slow = "build/pcl_part/pcl_part_slow.lib", typical = "build/pcl_part/pcl_part_typical.lib", fast = "build/pcl_part/pcl_part_fast.lib" }
+# The hardened partition's [[macro]] stands in each configuration, since
+# each grade's top pairs with the partition's run of the same grade.
 
 # ------------------------------------------------------------------------
 # Crossings

@@ -6,6 +6,20 @@ include = ["signoff/pcl_top.limits.toml", "signoff/pcl_top.impl.toml"]
 design  = "designs/pcl_top.json"
 
 # ------------------------------------------------------------------------
+# Hardened partition
+# ------------------------------------------------------------------------
+
+# Four copies; its RTL is among the design's files. Levels and power read
+# the partition's run of the same grade, whose power is that of the same
+# period.
+[[macro]]
+name   = "pcl_part"
+lef    = "build/pcl_part/pcl_part.lef"
+gds    = "build/pcl_part/final.gds"
+lib    = { slow = "build/pcl_part/pcl_part_slow.lib", typical = "build/pcl_part/pcl_part_typical.lib", fast = "build/pcl_part/pcl_part_fast.lib" }
+report = "build/signoff/pcl_part/report.json"
+
+# ------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------
 
