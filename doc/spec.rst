@@ -755,8 +755,9 @@ A partition thus carries 180 spare gates and 20 spare flops, and the top
 each level where they fall apart. The spares are meant to take about 1% of
 a level's cell area. In release 1.2's layouts their 26.2 um2 are 1.04%
 of the partition's 2,514.5 um2 of standard cells, and their 28.9 um2 are
-0.86% of the top's 3,338.8 um2 (``make spares``). Standard cells are counted here as the cell
-checks count them, without fill, decap, taps and end caps.
+0.87% of the top's 3,320.2 um2 (``make spares``). Standard cells are
+counted here as the cell checks count them, without fill, decap, taps and
+end caps.
 
 The clusters are inserted by each level's hook after global placement,
 just before the scan chains are stitched. A cluster's centre lies on a

@@ -55,4 +55,13 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-21  pcl_part  d9e987c     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-21-grade-full-pass.rst
 2026-12-21  pcl_top   d9e987c     S/O 769       +38.4      0          +8.4      0         0      3,339 um2   2026-12-21-grade-full-pass.rst
 2026-12-21  pcl_top   d9e987c     S/O 840       +84.6      0          +8.4      0         0      3,339 um2   2026-12-21-grade-full-pass.rst
+2026-12-22  pcl_top   243b286     routed        +41.1      0          +9.5      0         0      3,320 um2   2026-12-22-leaf-spread.rst
+2026-12-22  pcl_part  243b286     S/O 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-22-leaf-spread.rst
+2026-12-22  pcl_part  243b286     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-22-leaf-spread.rst
+2026-12-22  pcl_top   243b286     S/O 769 (a)   +43.6      0          +8.6      0         0      3,320 um2   2026-12-22-leaf-spread.rst
+2026-12-22  pcl_top   243b286     S/O 840 (a)   +106.8     0          +8.6      0         0      3,320 um2   2026-12-22-leaf-spread.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
+
+(a) The whole runs failed ``levels`` alone, having started before the
+partition's runs on its rewritten GDS; levels, power and IR drop then
+passed in runs limited to them (2026-12-22-leaf-spread.rst, section 4).

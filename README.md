@@ -22,19 +22,23 @@ end caps and fill), against the statement of work's estimate of about
 log-depth prefix OR with a parallel encoder (Specification, sections 4.1
 and 13); scan, hold cells, spares and repair then add the rest.
 
-**Status: signed off by level at both grades, one project check missed,
-release 1.2 not yet made.** The layouts of commit d9e987c give SIGNOFF
-PASS at both levels with the 1.30 GHz grade's configurations
-(`pcl_part_1300`, 28 checks; `pcl_top_1300`, 29) and with the
-specification's (`pcl_part`, 28; `pcl_top`, 29). Flat timing
-passes at 769 ps and at 840 ps. One project check misses: the top tree's
-leaf spread is 41.3 ps at SS against its 25 ps share of the skew (total
-skew 41.3 ps against the 100 ps limit), listed in `signoff/pending`, so
-`make signoff` fails on it. `make signoff` whole from a clean clone and
-the release-mode runs were not made, so release 1.2 has no release commit.
-Release 1.1 (commit bd75a27) stays the released design. The figures
-below come from the runs named in each row, on the layouts of commit
-d9e987c.
+**Status: release 1.2's candidate, every project check passed, the
+release run to follow.** The layouts of commit 243b286 close the top
+tree's leaf spread (20.2 ps at SS against its 25 ps share), and `make
+checks` passes every check. The partition's DEF, netlist, parasitics and
+views are byte-equal to those of commit d9e987c, and its sign-off runs on
+this build's GDS give SIGNOFF PASS with the 1.30 GHz grade's
+configuration (`pcl_part_1300`, 28 checks) and the specification's
+(`pcl_part`, 28). The top's whole runs
+(`pcl_top_1300`, `pcl_top`) passed 28 checks each and failed only
+`levels`, having started before the partition's runs on the rewritten
+GDS; after those, `levels`, timing, power and IR drop passed in runs of
+the top limited to those checks. Flat timing passes at 769 ps and at
+840 ps. `signoff/pending` is empty. Release 1.2 is made by `make signoff
+SIGNOFF_FLAGS=--release` whole from a clean clone of this commit, and its
+record follows in a later commit; until then release 1.1 (commit bd75a27)
+stays the released design. The figures below come from the runs named in
+each row.
 
 ## Release 1.2
 
@@ -60,9 +64,12 @@ of the specification are those of release 1.1. What changed:
   cell area.
 - Spare cells: 20 clusters in the partition and 22 along the top's column
   (section Spare cells below, Specification, section 11.4).
-- The clock trim may resize the buffer above a clock gate. That took the
-  first top at 769 ps within its leaf-spread share, but not the release
-  layout's top (Open items).
+- The top's clock tree: a tree buffer that stands far outside the box of
+  its driver and loads moves into it once the tree is built, and after
+  routing the trim changes only the threshold flavours of the tree's
+  buffers, so that no clock net is routed again; the clock trim may also
+  resize the buffer above a clock gate. The top tree's leaf spread went
+  from 41.3 to 20.2 ps at SS (runs/2026-12-22-leaf-spread.rst).
 - Sign-off runs with the specification's configurations
   (`signoff/pcl_part.toml`, `signoff/pcl_top.toml`, the core clock read at
   840 ps) and the grade's (`signoff/pcl_part_1300.toml`,
@@ -70,10 +77,12 @@ of the specification are those of release 1.1. What changed:
   pairs share each level's implementation settings
   (`signoff/pcl_*.impl.toml`).
 
-The runs are in runs/2026-12-21-grade-trial.rst (first layouts at 769 ps)
-and runs/2026-12-21-grade-full-pass.rst (the release 1.2 layouts and
-their sign-off), which give the worst paths before and after each
-change, the SLVT share and cell area of each level, and what was not run.
+The runs are in runs/2026-12-21-grade-trial.rst (first layouts at 769 ps),
+runs/2026-12-21-grade-full-pass.rst (the second full pass and its
+sign-off) and runs/2026-12-22-leaf-spread.rst (the top's tree closed, the
+release 1.2 layouts of commit 243b286 and their sign-off), which give the
+worst paths before and after each change, the SLVT share and cell area of
+each level, and what was not run.
 No violation was left for the scripted ECO stage to fix.
 
 ## Releases 1.0 and 1.1
@@ -96,8 +105,9 @@ project check.
 Each row gives a target of the specification, its limit and the figures
 of release 1.2's layouts at the 1.30 GHz grade (769 ps) and at the
 specification's 1.19 GHz (840 ps), with the run that made them. The
-sign-off figures come from the sign-off runs of commit 7e35431 on the
-layouts of commit d9e987c (runs/2026-12-21-grade-full-pass.rst), the
+sign-off figures come from the sign-off runs of both levels on the
+layouts of commit 243b286, with the configurations of commit 208ad72 for
+the top's power (runs/2026-12-22-leaf-spread.rst, section 4), and the
 checks from `make checks` on the same layouts. Slack is at SS (0.63 V,
 100 C) with 5% OCV for setup, and at FF for hold. Rows without a period
 do not depend on it.
@@ -105,25 +115,25 @@ do not depend on it.
 | Target | Limit | 769 ps | 840 ps | Run |
 |---|---|---|---|---|
 | Core clock, setup / hold, partition | 0 | +29.6 / +14.5 ps | +100.6 / +14.5 ps | sign-off of pcl_part_1300, pcl_part |
-| Core clock, setup / hold, top | 0 | +38.4 / +8.4 ps | +109.4 / +8.4 ps | sign-off of pcl_top_1300, pcl_top |
-| Flat timing, func, setup / hold | 0 | +24.7 / +5.4 ps | +95.7 / +5.4 ps | `make checks` |
-| Flat timing, shift (100 MHz), setup / hold | 0 | +120.4 / +5.4 ps | | `make checks` |
-| Insertion, clk pin to every flop and SRAM | 595 ps | 478.9 ps SS, 337.6 ps FF | | `make checks` |
-| Skew over every flop and SRAM | 100 ps | 41.3 ps SS, 50.5 ps FF | | `make checks` |
-| Arrival at the five taps | within 20 ps | 2.6 ps SS, 9.5 ps FF | | `make checks` |
-| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 41.3 ps: missed, listed in signoff/pending | | `make checks` |
-| Top's tree against the partitions' mean (share, at SS) | 10 ps | -3.2 ps (FF +16.9 ps, not a limit) | | `make checks` |
-| Partition port budgets in flat timing | 0 | worst setup +50.9 ps (wr), hold +27.3 ps (scan_in) | | `make checks` |
+| Core clock, setup / hold, top | 0 | +43.6 / +8.6 ps | +113.1 / +8.6 ps | sign-off of pcl_top_1300, pcl_top |
+| Flat timing, func, setup / hold | 0 | +24.7 / +10.4 ps | +95.7 / +10.4 ps | `make checks` |
+| Flat timing, shift (100 MHz), setup / hold | 0 | +133.5 / +10.4 ps | | `make checks` |
+| Insertion, clk pin to every flop and SRAM | 595 ps | 458.5 ps SS, 318.0 ps FF | | `make checks` |
+| Skew over every flop and SRAM | 100 ps | 20.2 ps SS, 31.7 ps FF | | `make checks` |
+| Arrival at the five taps | within 20 ps | 2.3 ps SS, 11.8 ps FF | | `make checks` |
+| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 20.2 ps | | `make checks` |
+| Top's tree against the partitions' mean (share, at SS) | 10 ps | -1.2 ps (FF +17.0 ps, not a limit) | | `make checks` |
+| Partition port budgets in flat timing | 0 | worst setup +60.0 ps (wr), hold +26.0 ps (scan_in) | | `make checks` |
 | Scan chains, longest clk chain against their mean (project goal) | within 10% | 1,637 or 1,638 flops in each of the ten clk chains, spares included | | `make scan-sim-top` |
-| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.60% top | | `make checks` |
-| SLVT share of cells | 32% | 10.58% partition, 21.41% top | | `make checks` |
-| Spare cells, share of cell area (plan) | about 1% | 1.04% partition, 0.86% top | | `make spares` |
+| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.54% top | | `make checks` |
+| SLVT share of cells | 32% | 10.58% partition, 22.01% top | | `make checks` |
+| Spare cells, share of cell area (plan) | about 1% | 1.04% partition, 0.87% top | | `make spares` |
 | Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | | sign-off of pcl_part |
 | Die area goals | partition 66,500 to 69,500 um2, top at most 306,000 um2 | 68,309 um2, 300,809 um2 | | sign-off of each level |
 | Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met | | sign-off, `make checks` |
-| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 593.0 mW | 138.0 / 613.7 mW | sign-off of each level |
+| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 615.8 mW | 138.0 / 590.7 mW | sign-off of each level |
 | Static IR drop, partition share | 1% | 0.64% | 0.59% | sign-off of pcl_part_1300, pcl_part |
-| Static IR drop, top share | 2% | VDD 1.27%, VSS 1.35% | VDD 1.32%, VSS 1.41% | sign-off of pcl_top_1300, pcl_top |
+| Static IR drop, top share | 2% | VDD 1.32%, VSS 1.41% | VDD 1.32%, VSS 1.41%, with the partitions at their 769 ps power; the release run gives it at 840 ps | sign-off of pcl_top_1300, pcl_top |
 | Throughput | 1 key per cycle | 1.000 | 1.000 | bench, `+test=workload` |
 | Latency, key accepted to result valid | 22 cycles | 19 | 19 | bench, `+test=workload` |
 | Cells, partition / top (synthesized) | 44,000 / 24,000 | 13,294 / 11,578 | | sign-off of each level |
@@ -143,7 +153,7 @@ on the low tie, the gates' outputs are open, and the spare flops are on
 | Level | Clusters | Gates | Flops | Ties | Area | Share of cell area |
 |---|---|---|---|---|---|---|
 | pcl_part (each copy) | 20 | 180 | 20 | 40 | 26.2 um2 | 1.04% |
-| pcl_top | 22 | 198 | 22 | 44 | 28.9 um2 | 0.86% |
+| pcl_top | 22 | 198 | 22 | 44 | 28.9 um2 | 0.87% |
 
 ![Spare clusters (red) of the partition on its final layout](doc/images/pcl_part_spares.png)
 ![Spare clusters (red) along the top's column](doc/images/pcl_top_spares.png)
@@ -193,16 +203,14 @@ out of the checkout.
 
 ## Open items
 
-`signoff/pending` lists one item, the top tree's leaf spread in the
-project's clock check. What else stays open is the release run, the
+`signoff/pending` lists nothing. What stays open is the release run, the
 limits of the estimates, margins found thin, and what the new layout left
 as it was.
 
-- **Release 1.2 run.** `make signoff` whole from a clean clone and `signoff run
-  --release` with the four configurations were not run. A whole run takes
-  about two and a half hours here with the four sign-offs, and it would
-  fail on the clock check below in any case. The clean-clone CI replay of
-  commit 7e35431 passed (12 steps).
+- **Release 1.2 run.** `make signoff SIGNOFF_FLAGS=--release` whole from
+  a clean clone of this commit, which runs the four configurations with
+  the release bars, has not yet been made; its record follows in a later
+  commit. A whole run takes about two and a half hours here.
 - **Bench, short core resets.** Run with other seeds and AHB periods
   than the twelve sign-off runs, `+test=core_reset +seed=2 +hclk_ns=2.0`
   fails with `STATUS.LOST reads 0`. Its core resets of 1 to 3 `clk`
@@ -227,28 +235,22 @@ as it was.
   not tried again on the new layout, so the finding of
   runs/2026-12-21-closure.rst (the gcell at `u_part0`'s inner corner one
   track short with 15% on M3) stands.
-- **Leaf spread of the top's tree (pending).** The project's clock
-  check fails on the top tree's leaf spread, 41.3 ps at SS against its
-  25 ps share (signoff/pending, runs/2026-12-21-grade-full-pass.rst,
-  section 4). 153 of the top's sinks arrive more than 12.5 ps after its
-  mean, most of them result FIFO slot registers behind their split clock
-  gates. The clock trim now passes a clock gate and may resize the buffer
-  above it, which took the first layout at 769 ps from 31.2 to 24.2 ps,
-  but on release 1.2's top it found no size that helped after routing,
-  and the final extraction reads 8 ps more than the trim's estimate. The
-  spread still depends on where the tree builder puts the FIFO's gates.
-- **Thin margins.** Hold at FF is +8.4 ps in the top's sign-off and
-  +5.4 ps in flat timing, on the register path from the last merge stage
-  to the action stage (`merge[3].u_merge.out_rules[40]` to
-  `action_rules[40]`); in release 1.1 the thinnest was a scan link
-  between two leaves of the result FIFO's tree, and those links were not
-  measured apart on this layout. The flow's hold margin was not raised.
+- **Thin margins.** Hold at FF is +8.6 ps in the top's sign-off and
+  +10.4 ps in flat timing, from the input `key_data[31]` to the input
+  stage's register; scan links between the result FIFO's slot registers
+  follow at +11.0 and +11.5 ps (flat timing's hold paths at FF). On the
+  layouts of commit d9e987c the thinnest was +5.4 ps, from the last merge
+  stage to the action stage, whose registers the new tree clocks 14 to
+  35 ps earlier at SS. The flow's hold margin was not raised.
+- **Leaf spread at FF.** The share is judged at SS. At FF the top tree's
+  leaf spread is 27.4 ps and its mean +17.0 ps from the partitions', which
+  the clock check reports as notes; the trim after routing reads SS only.
 - **ECO stage and spares.** The ECO stage (`make eco`) still copies whole
   fan-in cones as new cells and does not yet draw on the spare cells,
   whose use the specification describes (section 11.4). No timing ECO was
   needed on release 1.2, since the second full pass left no violation, so
   the scripted ECO stage was not run on this layout.
-- **Spare share at the top.** The top's spares take 0.86% of its cell
+- **Spare share at the top.** The top's spares take 0.87% of its cell
   area against the plan's "about 1%", because their number follows from
   the reach of a cluster along the column (Specification, section 11.4).
 - **Lock check in a clean clone.** `signoff lock` passes in the project's
@@ -264,5 +266,6 @@ SIGNOFF PASS with the grade's configurations at both levels and with the
 specification's at the partition, and the top with the specification's as
 the table gives; flat timing at 769 and 840 ps, the budgets, the cell
 checks, the stand-alone constraints, the four-state runs and the scan
-flush; CI. Sign-off's clock skew figure of the partition, 25.5 ps beside
+flush; the top tree's leaf spread within its share (20.2 ps at SS); CI.
+Sign-off's clock skew figure of the partition, 25.5 ps beside
 the 25 ps share in release 1.1, is 23.2 ps.
