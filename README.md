@@ -22,23 +22,19 @@ end caps and fill), against the statement of work's estimate of about
 log-depth prefix OR with a parallel encoder (Specification, sections 4.1
 and 13); scan, hold cells, spares and repair then add the rest.
 
-**Status: release 1.2's candidate, every project check passed, the
-release run to follow.** The layouts of commit 243b286 close the top
-tree's leaf spread (20.2 ps at SS against its 25 ps share), and `make
-checks` passes every check. The partition's DEF, netlist, parasitics and
-views are byte-equal to those of commit d9e987c, and its sign-off runs on
-this build's GDS give SIGNOFF PASS with the 1.30 GHz grade's
-configuration (`pcl_part_1300`, 28 checks) and the specification's
-(`pcl_part`, 28). The top's whole runs
-(`pcl_top_1300`, `pcl_top`) passed 28 checks each and failed only
-`levels`, having started before the partition's runs on the rewritten
-GDS; after those, `levels`, timing, power and IR drop passed in runs of
-the top limited to those checks. Flat timing passes at 769 ps and at
-840 ps. `signoff/pending` is empty. Release 1.2 is made by `make signoff
-SIGNOFF_FLAGS=--release` whole from a clean clone of this commit, and its
-record follows in a later commit; until then release 1.1 (commit bd75a27)
-stays the released design. The figures below come from the runs named in
-each row.
+**Status: release 1.2 not made; its whole run passed every step but
+one.** `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+b35ce22 rebuilt both levels byte-equal to the checkout's and passed 21 of
+its 22 steps: SIGNOFF PASS with the release bars for `pcl_part_1300`
+(29 checks), `pcl_part` (29) and `pcl_top` (30), every project check at
+769 and 840 ps, the four-state runs and the scan flushes. `pcl_top_1300`
+passed 29 checks, and its mutant check stopped before its bench ran, on
+an error of the sign-off command's own launcher ("Text file busy");
+a check that cannot run fails, so the 1.30 GHz grade's top is not signed
+off in that run and release 1.2 has no release commit yet
+(runs/2026-12-22-release-1.2.rst). Release 1.1 (commit bd75a27) stays the
+released design. `signoff/pending` is empty. The figures below come from
+the runs named in each row.
 
 ## Release 1.2
 
@@ -105,10 +101,10 @@ project check.
 Each row gives a target of the specification, its limit and the figures
 of release 1.2's layouts at the 1.30 GHz grade (769 ps) and at the
 specification's 1.19 GHz (840 ps), with the run that made them. The
-sign-off figures come from the sign-off runs of both levels on the
-layouts of commit 243b286, with the configurations of commit 208ad72 for
-the top's power (runs/2026-12-22-leaf-spread.rst, section 4), and the
-checks from `make checks` on the same layouts. Slack is at SS (0.63 V,
+sign-off figures come from the release-mode run of commit b35ce22
+(runs/2026-12-22-release-1.2.rst), which rebuilt the layouts of commit
+243b286 byte-equal, and the checks from `make checks` on those layouts
+(runs/2026-12-22-leaf-spread.rst). Slack is at SS (0.63 V,
 100 C) with 5% OCV for setup, and at FF for hold. Rows without a period
 do not depend on it.
 
@@ -133,7 +129,7 @@ do not depend on it.
 | Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met | | sign-off, `make checks` |
 | Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 615.8 mW | 138.0 / 590.7 mW | sign-off of each level |
 | Static IR drop, partition share | 1% | 0.64% | 0.59% | sign-off of pcl_part_1300, pcl_part |
-| Static IR drop, top share | 2% | VDD 1.32%, VSS 1.41% | VDD 1.32%, VSS 1.41%, with the partitions at their 769 ps power; the release run gives it at 840 ps | sign-off of pcl_top_1300, pcl_top |
+| Static IR drop, top share | 2% | VDD 1.32%, VSS 1.41% | VDD 1.27%, VSS 1.35% | sign-off of pcl_top_1300, pcl_top |
 | Throughput | 1 key per cycle | 1.000 | 1.000 | bench, `+test=workload` |
 | Latency, key accepted to result valid | 22 cycles | 19 | 19 | bench, `+test=workload` |
 | Cells, partition / top (synthesized) | 44,000 / 24,000 | 13,294 / 11,578 | | sign-off of each level |
@@ -207,10 +203,19 @@ out of the checkout.
 limits of the estimates, margins found thin, and what the new layout left
 as it was.
 
-- **Release 1.2 run.** `make signoff SIGNOFF_FLAGS=--release` whole from
-  a clean clone of this commit, which runs the four configurations with
-  the release bars, has not yet been made; its record follows in a later
-  commit. A whole run takes about two and a half hours here.
+- **Release 1.2 run.** The whole release-mode run of commit b35ce22
+  failed one step: `pcl_top_1300`'s mutant check could not start its
+  bench ("Text file busy" from the sign-off command's launcher) while 29
+  checks passed; the same check passed in `pcl_top` beside it. The
+  release mode refuses a run limited to one check, and a whole
+  `pcl_top_1300` run with the release bars (about 100 minutes) was not
+  repeated. Release 1.2 is made by one more `make signoff
+  SIGNOFF_FLAGS=--release` (or that configuration's release run) passing.
+- **A rebuilt partition needs its own runs again.** A partition rebuilt
+  with byte-equal DEF, netlist, parasitics and views still writes a new
+  GDS (its time stamps), so the top's `levels` check fails until the
+  partition's sign-off runs have judged that GDS; `make signoff` runs
+  them in that order.
 - **Bench, short core resets.** Run with other seeds and AHB periods
   than the twelve sign-off runs, `+test=core_reset +seed=2 +hclk_ns=2.0`
   fails with `STATUS.LOST reads 0`. Its core resets of 1 to 3 `clk`
