@@ -42,8 +42,8 @@ Partition constraints    ``build/pcl_part/pcl_part_{func,shift}.sdc``           
 The constraint source sets ``clk`` to 769 ps. Read with the environment
 variable ``CLK_PERIOD_PS`` at 840, it gives the specification's 1.19 GHz,
 which the same layout meets. The stand-alone files are written at 769 ps.
-Releases 1.0 and 1.1 are rebuilt from their release commits, whose
-integration notes name their own files. The outline, ports and pins of
+Release 1.2 is commit d88a6ad. Releases 1.0 and 1.1 are rebuilt from
+their release commits, whose integration notes name their own files. The outline, ports and pins of
 release 1.2 are those of release 1.1.
 
 The constraint files of each mode stand alone and hold the constraints as

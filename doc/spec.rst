@@ -1058,4 +1058,6 @@ its latency are those of release 1.1. Each change that the grade makes
 inside the RTL gives its reason from a timing report.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits, 2b02462 and
-bd75a27, by ``make signoff`` in a clean clone.
+bd75a27, by ``make signoff`` in a clean clone. Release 1.2 is commit
+d88a6ad, rebuilt and signed off with the release bars by ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone.

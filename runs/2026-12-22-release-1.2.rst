@@ -6,10 +6,13 @@
 Release 1.2: runs
 ===================
 
-Release 1.2's candidate is commit b35ce22: release 1.1's function implemented again
+Release 1.2 is commit d88a6ad: release 1.1's function implemented again
 from RTL for the 1.30 GHz grade (769 ps), with spare cells, signed off at
-769 ps and at the specification's 840 ps. The run below was made on a
-clean clone of it beside the project's checkout, so that the sign-off
+769 ps and at the specification's 840 ps. Its candidate, commit b35ce22,
+had a first whole run that failed one step (sections 1 to 3); commit
+d88a6ad, which differs from it only in the README and this record, had a
+second that passed every step (section 4). Each run was made on a
+clean clone beside the project's checkout, so that the sign-off
 command's lock check compared the locked files, with the build folder a
 link to an empty folder, at the thread counts that the Makefile pins.
 
@@ -94,9 +97,94 @@ clone and build, started after the whole run, gave no result: the machine was sh
 while it ran, and its log and the clone's build folder were lost with
 the machine's cache. No figure of it is used here.
 
-4 What was not run
+4 Release run of commit d88a6ad
+===============================
+
+``make signoff SIGNOFF_FLAGS=--release`` in a new clean clone of commit
+d88a6ad, with the build folder a link to an empty folder, on a machine
+with 15 cores and 47 GB, the Makefile's thread counts pinned as before.
+It took 123 minutes (real 122m52s). Its summary:
+
+::
+
+    Step                     Result    Time  Note
+    checkout                 PASS        0s  commit d88a6ad, 0 files differ from it
+    part                     PASS      234s
+    top                      PASS      565s
+    signoff-pcl_part         PASS     1424s  SIGNOFF PASS pcl_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-pcl_part_1300    PASS     1425s  SIGNOFF PASS pcl_part_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-pcl_top          PASS     4934s  SIGNOFF PASS pcl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-pcl_top_1300     PASS     4938s  SIGNOFF PASS pcl_top_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-flat-timing        PASS      235s
+    check-flat-timing-840    PASS      267s
+    check-clocks             PASS        0s
+    check-budgets            PASS        1s
+    check-cells-part         PASS        6s
+    check-cells-top          PASS        5s
+    sdc-part                 PASS       35s
+    sdc-top                  PASS       25s
+    check-sdc                PASS      124s
+    check-sdc-bad            PASS       72s
+    xprop                    PASS        1s
+    xprop-final              PASS        5s
+    scan-sim-part            PASS        1s
+    scan-sim-top             PASS        4s
+    signoff: every level passed the sign-off command and the project's checks
+
+Each report of the four sign-offs says ``"release": true``, verdict PASS
+and no check left unrun. Excerpt of ``pcl_top_1300``'s report, each
+check with its status and time, and the items of the checks that failed
+in the first run or bind the release:
+
+::
+
+    lock         pass      0s   0 of 10 locked files are missing or changed
+    bench        pass    573s   12 runs, BENCH PASS each
+    coverage     pass    852s
+    mutants      pass   1072s   100 % (at least 85), 30 of 30 caught (0 others
+                                proved equivalent, 1 set aside); 100 % (at least
+                                70), 20 of 20 caught (0 others proved equivalent)
+    gatesim      pass    963s
+    equiv        pass    196s
+    crossings    pass    122s
+    macros       pass    958s
+    grid         pass    187s
+    routing      pass   1086s
+    power        pass   1083s   615.8 mW
+    ir           pass   1476s   1.3207 % (at most 2), 9.24 mV at u_part3;
+                                1.4066 % (at most 2), 9.85 mV at u_part0
+    drc          pass   4934s   0 wires, vias or pins of the database are missing
+                                from the GDS; 0 cells differ; ran 258 rules
+    lvs          pass   1669s
+    slack        pass    209s   setup/func/SS 0.043608 ns (at least 0), res_ready
+                                to u_result_fifo.u_output_gate.u_icg_split_1/ENA
+                                hold/func/FF 0.008553 ns (at least 0), spare_03_9/QN
+                                to action_select[2]$_DFF_P_/SI
+    clocks       pass    817s   port_skew/func/SS/clk 0.0096207 ns (at most
+                                0.03845); slew/func/TT 31.382 ps (at most 60)
+    sdc          pass    906s
+    levels       pass      0s   build/signoff/pcl_part_1300/report.json says PASS
+    record       pass      0s   17 items
+
+Every figure of the four reports equals the first run's (section 2) and
+the rows of runs/signoff.csv to the digits kept there: setup +29.6,
++100.6, +43.6 and +106.8 ps (the top at 840 ps: +113.1 ps func, +106.8
+shift), hold +14.5 ps at the partition and +8.6 ps at the top, power
+143.7, 138.0, 615.8 and 590.7 mW, IR drop 0.64% and 0.59% at the
+partition and 1.41% and 1.35% at the top (the larger rail), DRC 0. The
+project checks gave the figures of runs/2026-12-22-leaf-spread.rst: flat
+timing +24.7 / +10.4 ps at 769 ps (shift +133.5 ps), clocks at SS
+insertion 458.5 ps, skew 20.2 ps, taps 2.3 ps, top leaf spread 20.2 ps,
+top tree -1.2 ps, budgets worst setup +60.0 ps (``wr``) and hold +26.0 ps
+(``scan_in``), hold cells 5.74% and 0.54%, SLVT 10.58% and 22.01%, and
+scan shift over 11 chains of 16,699 flops. The build files of this run
+were not compared byte by byte with the first run's, whose build folder
+was lost with the machine's cache; the equal figures are the comparison
+made.
+
+5 What was not run
 ==================
 
-The whole release run of ``pcl_top_1300`` was not repeated in this run;
-a second whole run of the release mode follows in a later record. The CI
-replay was not run on this commit. Releases 1.0 and 1.1 were not rebuilt.
+The CI replay was not run on commit d88a6ad. Releases 1.0 and 1.1 were
+not rebuilt in this record. The cause of the launcher's error in the
+first run was not traced.

@@ -60,8 +60,21 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-22  pcl_part  243b286     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-22-leaf-spread.rst
 2026-12-22  pcl_top   243b286     S/O 769 (a)   +43.6      0          +8.6      0         0      3,320 um2   2026-12-22-leaf-spread.rst
 2026-12-22  pcl_top   243b286     S/O 840 (a)   +106.8     0          +8.6      0         0      3,320 um2   2026-12-22-leaf-spread.rst
+2026-12-22  pcl_part  b35ce22     rel 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_part  b35ce22     rel 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_top   b35ce22     rel 769 (b)   +43.6      0          +8.6      0         0      3,320 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_top   b35ce22     rel 840       +106.8     0          +8.6      0         0      3,320 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_part  d88a6ad     rel 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_part  d88a6ad     rel 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_top   d88a6ad     rel 769       +43.6      0          +8.6      0         0      3,320 um2   2026-12-22-release-1.2.rst
+2026-12-22  pcl_top   d88a6ad     rel 840       +106.8     0          +8.6      0         0      3,320 um2   2026-12-22-release-1.2.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
 
 (a) The whole runs failed ``levels`` alone, having started before the
 partition's runs on its rewritten GDS; levels, power and IR drop then
 passed in runs limited to them (2026-12-22-leaf-spread.rst, section 4).
+
+(b) The release-mode run of commit b35ce22 failed one check, the mutant
+check, which could not start its bench; its figures are as given. Rows
+marked "rel" are runs with the release bars; those of commit d88a6ad
+are release 1.2's.

@@ -22,24 +22,23 @@ end caps and fill), against the statement of work's estimate of about
 log-depth prefix OR with a parallel encoder (Specification, sections 4.1
 and 13); scan, hold cells, spares and repair then add the rest.
 
-**Status: release 1.2 not made; its whole run passed every step but
-one.** `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-b35ce22 rebuilt both levels byte-equal to the checkout's and passed 21 of
-its 22 steps: SIGNOFF PASS with the release bars for `pcl_part_1300`
-(29 checks), `pcl_part` (29) and `pcl_top` (30), every project check at
-769 and 840 ps, the four-state runs and the scan flushes. `pcl_top_1300`
-passed 29 checks, and its mutant check stopped before its bench ran, on
-an error of the sign-off command's own launcher ("Text file busy");
-a check that cannot run fails, so the 1.30 GHz grade's top is not signed
-off in that run and release 1.2 has no release commit yet
-(runs/2026-12-22-release-1.2.rst). Release 1.1 (commit bd75a27) stays the
-released design. `signoff/pending` is empty. The figures below come from
-the runs named in each row.
+**Status: release 1.2 is made; it is commit d88a6ad (tag
+`release-1.2`).** `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of that commit built both levels from RTL to GDS and passed all 21
+of its steps in 123 minutes: SIGNOFF PASS with the release bars for
+`pcl_part_1300` (29 checks), `pcl_part` (29), `pcl_top_1300` (30) and
+`pcl_top` (30), every project check at 769 and 840 ps, the four-state
+runs and the scan flushes (runs/2026-12-22-release-1.2.rst, section 4).
+Release 1.2 is signed off at the 1.30 GHz grade and at the
+specification's 1.19 GHz. Commit d88a6ad differs from the candidate
+b35ce22 only in the README and the run record. `signoff/pending` is
+empty. The figures below come from the runs named in each row; this
+README was updated after the release commit, with that run's results.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1's function implemented again from RTL for a
-core clock of 769 ps, with spare cells in both levels. Ports, the
+Release 1.2, commit d88a6ad, is release 1.1's function implemented
+again from RTL for a core clock of 769 ps, with spare cells in both levels. Ports, the
 function at every port, the latency, the outlines and every other target
 of the specification are those of release 1.1. What changed:
 
@@ -81,7 +80,14 @@ worst paths before and after each change, the SLVT share and cell area of
 each level, and what was not run.
 No violation was left for the scripted ECO stage to fix.
 
-## Releases 1.0 and 1.1
+## Rebuilding a release
+
+Release 1.2 is rebuilt and signed off with the release bars from a clean
+clone of its commit, with the build folder empty or a link to an empty
+folder:
+
+    git clone <repository> pcl && cd pcl && git checkout d88a6ad
+    make signoff SIGNOFF_FLAGS=--release
 
 Release 1.0 is commit 2b02462 and release 1.1, release 1.0 with ECO 1 on
 the routed top, is commit bd75a27. Each is rebuilt and signed off from a
@@ -101,9 +107,10 @@ project check.
 Each row gives a target of the specification, its limit and the figures
 of release 1.2's layouts at the 1.30 GHz grade (769 ps) and at the
 specification's 1.19 GHz (840 ps), with the run that made them. The
-sign-off figures come from the release-mode run of commit b35ce22
-(runs/2026-12-22-release-1.2.rst), which rebuilt the layouts of commit
-243b286 byte-equal, and the checks from `make checks` on those layouts
+sign-off figures and the project checks' figures come from the release
+run of commit d88a6ad (runs/2026-12-22-release-1.2.rst, section 4),
+whose figures equal those of the first release-mode run of commit
+b35ce22 and of `make checks` on the layouts of commit 243b286
 (runs/2026-12-22-leaf-spread.rst). Slack is at SS (0.63 V,
 100 C) with 5% OCV for setup, and at FF for hold. Rows without a period
 do not depend on it.
@@ -199,18 +206,17 @@ out of the checkout.
 
 ## Open items
 
-`signoff/pending` lists nothing. What stays open is the release run, the
-limits of the estimates, margins found thin, and what the new layout left
+`signoff/pending` lists nothing. What stays open is the limits of the
+estimates, margins found thin, and what the new layout left
 as it was.
 
-- **Release 1.2 run.** The whole release-mode run of commit b35ce22
-  failed one step: `pcl_top_1300`'s mutant check could not start its
-  bench ("Text file busy" from the sign-off command's launcher) while 29
-  checks passed; the same check passed in `pcl_top` beside it. The
-  release mode refuses a run limited to one check, and a whole
-  `pcl_top_1300` run with the release bars (about 100 minutes) was not
-  repeated. Release 1.2 is made by one more `make signoff
-  SIGNOFF_FLAGS=--release` (or that configuration's release run) passing.
+- **Sign-off command's launcher.** In the first release-mode run (commit
+  b35ce22), `pcl_top_1300`'s mutant check stopped before its bench ran,
+  on the sign-off command's own launcher ("Text file busy"), and that run
+  failed. The release run of commit d88a6ad passed the same check (30 of
+  30 mutants and 20 of 20 control mutants caught). The error was seen
+  once in the project's runs; its cause lies in the command and was not
+  traced, and a run that meets it fails and is repeated.
 - **A rebuilt partition needs its own runs again.** A partition rebuilt
   with byte-equal DEF, netlist, parasitics and views still writes a new
   GDS (its time stamps), so the top's `levels` check fails until the
@@ -240,13 +246,15 @@ as it was.
   not tried again on the new layout, so the finding of
   runs/2026-12-21-closure.rst (the gcell at `u_part0`'s inner corner one
   track short with 15% on M3) stands.
-- **Thin margins.** Hold at FF is +8.6 ps in the top's sign-off and
-  +10.4 ps in flat timing, from the input `key_data[31]` to the input
-  stage's register; scan links between the result FIFO's slot registers
-  follow at +11.0 and +11.5 ps (flat timing's hold paths at FF). On the
-  layouts of commit d9e987c the thinnest was +5.4 ps, from the last merge
-  stage to the action stage, whose registers the new tree clocks 14 to
-  35 ps earlier at SS. The flow's hold margin was not raised.
+- **Thin margins.** Hold at FF is +8.6 ps in the top's sign-off, on the
+  scan link from the spare flop `spare_03_9` to the `SI` pin of
+  `action_select[2]`, and +10.4 ps in flat timing, from the input
+  `key_data[31]` to the input stage's register; scan links between the
+  result FIFO's slot registers follow at +11.0 and +11.5 ps (flat
+  timing's hold paths at FF). On the layouts of commit d9e987c the
+  thinnest was +5.4 ps, from the last merge stage to the action stage,
+  whose registers the new tree clocks 14 to 35 ps earlier at SS. The
+  flow's hold margin was not raised.
 - **Leaf spread at FF.** The share is judged at SS. At FF the top tree's
   leaf spread is 27.4 ps and its mean +17.0 ps from the partitions', which
   the clock check reports as notes; the trim after routing reads SS only.
@@ -267,10 +275,11 @@ the ECO scripts kept for the next change; the specification, interface,
 integration notes, budgets and review table for the grade; the result
 FIFO change and the re-derived partition budgets; spare cells in both
 levels, stitched and flushed; both levels from RTL to GDS at 769 ps,
-SIGNOFF PASS with the grade's configurations at both levels and with the
-specification's at the partition, and the top with the specification's as
-the table gives; flat timing at 769 and 840 ps, the budgets, the cell
+SIGNOFF PASS with the grade's and the specification's configurations at
+both levels; flat timing at 769 and 840 ps, the budgets, the cell
 checks, the stand-alone constraints, the four-state runs and the scan
-flush; the top tree's leaf spread within its share (20.2 ps at SS); CI.
+flush; the top tree's leaf spread within its share (20.2 ps at SS); CI;
+and release 1.2, whose release run from a clean clone of commit d88a6ad
+passed every step with SIGNOFF PASS for the four configurations.
 Sign-off's clock skew figure of the partition, 25.5 ps beside
 the 25 ps share in release 1.1, is 23.2 ps.
