@@ -185,6 +185,9 @@ made.
 5 What was not run
 ==================
 
-The CI replay was not run on commit d88a6ad. Releases 1.0 and 1.1 were
-not rebuilt in this record. The cause of the launcher's error in the
+The CI entry point was run once more, in a clean clone of commit ff8c108
+(release 1.2's design, with this record's first form) and an empty home
+folder: 12 steps passed, none failed, in 20 minutes. It was not run on
+commit d88a6ad itself. Releases 1.0 and 1.1 were not rebuilt in this
+record. The cause of the launcher's error in the
 first run was not traced.
