@@ -51,12 +51,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # The flow times func with scan_en free, so that the shift paths get hold
 # repair, and gives it a port budget below. Sign-off holds it through
-# SCAN_EN, and shift always holds it high.
+# SCAN_EN in func. In shift it is an input timed against the 10 ns clock,
+# so that its tree to every scan flop and clock gate is checked for setup
+# and hold where shift and capture change over.
 set scan_en_free [expr {$mode eq "func" && ![info exists ::env(SCAN_EN)]}]
-if {$mode eq "shift"} {
-    # Shift: every scan mux selects scan data and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {!$scan_en_free} {
+if {$mode eq "func" && !$scan_en_free} {
     # Functional sign-off: scan muxes select functional data
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
 }
@@ -116,8 +115,8 @@ set_input_delay {*}$outside -min $in_min   [get_ports wr_*]
 set_input_delay {*}$outside -max $in_top      [get_ports scan_in*]
 set_input_delay {*}$outside -min $in_scan_min [get_ports scan_in*]
 
-# Scan enable, where the flow leaves it free
-if {$scan_en_free} {
+# Scan enable, in shift and where the flow leaves it free
+if {$scan_en_free || $mode eq "shift"} {
     set_input_delay {*}$outside -max $in_top [get_ports scan_en]
     set_input_delay {*}$outside -min 0       [get_ports scan_en]
 }

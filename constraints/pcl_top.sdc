@@ -53,12 +53,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 
 # The flow times func with scan_en free, so that the shift paths get hold
 # repair, and gives it a port budget below. Sign-off holds it through
-# SCAN_EN, and shift always holds it high.
+# SCAN_EN in func. In shift it is an input timed against the 10 ns clock,
+# so that its tree to every scan flop and clock gate is checked for setup
+# and hold where shift and capture change over.
 set scan_en_free [expr {$mode eq "func" && ![info exists ::env(SCAN_EN)]}]
-if {$mode eq "shift"} {
-    # Shift: every scan mux selects scan data and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {!$scan_en_free} {
+if {$mode eq "func" && !$scan_en_free} {
     # Functional sign-off: scan muxes select functional data
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
 }
@@ -118,6 +117,24 @@ set_output_delay {*}$ahb_outside -min 0        [get_ports {hreadyout hresp hrdat
 if {$scan_en_free} {
     set_input_delay {*}$outside -max $scan_clk [get_ports scan_en]
     set_input_delay {*}$outside -min 0         [get_ports scan_en]
+}
+
+# Scan enable in shift, against each clock for the registers of that clock
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside     -max $scan_clk  [get_ports scan_en]
+    set_input_delay {*}$outside     -min 0          [get_ports scan_en]
+    set_input_delay {*}$ahb_outside -max $scan_hclk [get_ports scan_en] -add_delay
+    set_input_delay {*}$ahb_outside -min 0          [get_ports scan_en] -add_delay
+    # The tester drives scan_en on the one shift clock, so the delay on
+    # each clock sets the hold check of that clock's registers alone. Into
+    # the other clock it is a crossing, bounded by the shift period.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    # The hclk delay times hold at the hclk registers (see above)
+    set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    # As above, for the hclk delay into clk registers
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    # The clk delay times hold at the clk registers (see above)
+    set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Scan chains

@@ -186,8 +186,9 @@ Register to ``hit_*`` port                      344           145
 ``rst_n`` of the partition is the top's synchronized core reset and is timed
 as data. ``scan_en`` is static in functional use. The flow times mode
 ``func`` with it free, with the 500 ps input budget of the top's inputs
-and two cycles for setup once the tree is built, and sign-off holds it at
-0 in ``func`` and at 1 in ``shift``.
+and two cycles for setup once the tree is built. Sign-off holds it at 0 in
+``func`` and in ``shift`` times it as an input that changes 0 to 2 ns after
+the mean clock arrival (Specification, section 10.6).
 
 6 Boundary slack in flat timing
 ===============================

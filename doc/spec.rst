@@ -493,7 +493,7 @@ Item                                 Target
 ``clk``                              840 ps (1.19 GHz)
 ``clk``, 1.30 GHz grade              769 ps (1.30 GHz), for the layouts of release 1.2
 ``hclk``                             2.000 ns (500 MHz), asynchronous to ``clk``
-Mode ``shift``                       10 ns on both clocks, ``scan_en`` held high
+Mode ``shift``                       10 ns on both clocks, ``scan_en`` timed as an input (10.6)
 Corners                              SS (0.63 V, 100 C) with 5% OCV, hold also at FF
 Clock uncertainty                    25 ps setup, 8 ps hold
 Key and result links                 input delay 340 ps, output delay 420 ps
@@ -588,8 +588,18 @@ never keeps a stale valid bit. Full scan uses muxed scan flops, stitched
 after placement, in separate chains for ``clk`` and ``hclk``. Each partition
 has two ``clk`` chains, and the top has two ``clk`` chains and one ``hclk``
 chain. Each partition chain continues through top flops to its scan
-output, so that the ten ``clk`` chains at the top are of equal length. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held
-high by case analysis.
+output, so that the ten ``clk`` chains at the top are of equal length.
+
+Sign-off and flat timing hold ``scan_en`` at 0 in mode ``func``. In mode
+``shift`` both clocks run at 10 ns and ``scan_en`` is an input that changes
+0 to 2 ns after the mean clock arrival, against ``clk`` for the ``clk``
+registers and against ``hclk`` for the ``hclk`` registers. Its tree to every
+scan flop's SE pin and every clock gate's test enable is thus timed for
+setup and hold, which covers the change between shift and capture. The
+partition's constraints give its ``scan_en`` port the same delays against
+its own clock. The flow times ``scan_en`` in ``func`` as an input on
+``clk``, with two cycles for setup once the tree is built, so that its tree
+gets hold repair.
 
 10.7 Clock domain crossings
 ---------------------------

@@ -119,6 +119,14 @@ figure setup_tns [format %.1f [total_negative_slack -max]]
 figure hold_wns  [format %.1f [worst_slack -min]]
 figure hold_tns  [format %.1f [total_negative_slack -min]]
 
+# Scan enable, an input in shift alone
+if {$::env(MODE) eq "shift"} {
+  foreach {name delay} {scan_en_setup max scan_en_hold min} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay] 0]
+    figure $name [expr {$path eq "" ? "missing" : [format %.1f [get_property $path slack]]}]
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(PATHS)
 
