@@ -200,16 +200,12 @@ their ``+test=`` argument.
        bumps against 36 for VDD (3.6% in a trial with the new grid).
      - serious
      - Bumps are 16 um pads that feed their rail at every M8 and M9 crossing
-       of that rail under the pad. M8 and M9 carry 1.8 um straps on a 6 um
-       pitch, and the top's SRAMs get their own M5 to M7 grid. The second
-       whole run then read 4.3% and 4.6%: the analysis draws each
-       partition's power at the middle of its M6 straps, a line down its
-       centre, up to 6 um from an M7 via and 25 um from a bump. Each
-       partition gets an M7 pair on that line, and the bump columns stand
-       100 um apart over the two lines, with rows 25 um apart and the rails
-       in turn (a bump of each rail every 50 um along a column). R14's
-       100 um square pitch gave 2.2% on VSS even with columns on the lines,
-       so it is replaced.
+       of that rail under the pad. M8 and M9 carry 2 um straps on a 6 um
+       pitch, and the top's SRAMs get their own M5 to M7 grid. The analysis
+       draws each partition's power at the middle of its M6 straps, a line
+       down its centre, so each partition gets an M7 pair on that line and
+       M7 straps at a hundredth of its side, and R14's 100 um array has its
+       columns over the two lines, with VSS 50 um north of VDD.
      - IR analysis
    * - L2
      - With ``kin_*`` on the east edge and ``kout_*`` on the north edge, the

@@ -67,22 +67,22 @@ the M9 straps. The chip must not route signals over the block on M8 or M9.
 4 Power
 =======
 
-The grid is fed from the chip's bump array above the block. Bump columns
-stand 100 um apart, two of them over the partitions' centre lines
-(x = 130.68 um and 432.00 um), and rows 25 um apart with the rails in turn,
-as this table gives. Positions are bump centres from the block's lower left
-corner.
+The grid is fed from the chip's bump array above the block, on a 100 um
+square pitch for each rail. Bump columns stand 100 um apart, two of them
+over the partitions' centre lines (x = 130.68 um and 432.00 um), and VSS
+stands 50 um north of VDD, as this table gives. Positions are bump centres
+from the block's lower left corner.
 
 =====  ======================  ==========================  ==========
 Rail   First bump (um)         Pitch x by y (um)           Array
 =====  ======================  ==========================  ==========
-VDD    (30.68, 17.30)          100 by 50                   6 x 11
-VSS    (30.68, 42.30)          100 by 50                   6 x 10
+VDD    (30.68, 17.30)          100 by 100                  6 x 6
+VSS    (30.68, 67.30)          100 by 100                  6 x 5
 =====  ======================  ==========================  ==========
 
 Each bump is taken as a 16 um pad that reaches its rail wherever an M9 strap
 of that rail crosses an M8 strap of the same rail under the pad. The M8 and
-M9 straps are 1.8 um wide on a 6 um pitch, VSS centred at 1.5 + 6 *k* um and
+M9 straps are 2 um wide on a 6 um pitch, VSS centred at 1.5 + 6 *k* um and
 VDD at 4.5 + 6 *k* um. The static drop limit of 3% per rail is shared out
 as 1% inside each partition and 2% at the top. A coarser array, columns away
 from the partitions' centre lines or a bump that reaches fewer straps need

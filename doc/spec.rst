@@ -831,25 +831,26 @@ met every target.
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top has straps on M7, M8 and M9 and feeds each partition's M6
 pins through M7, leaving tracks for the four clock legs. M8 and M9 carry
-1.8 um straps of each rail on a 6 um pitch, near the deck's 2 um width limit,
-because M9 is thin (0.4 ohm a square). Each top SRAM has a grid of its own
-on M5 to M7 that meets the M8 straps.
+2 um straps of each rail, 1 um apart on a 6 um pitch, at the deck's 2 um
+width limit, because M9 is thin (0.4 ohm a square). Each top SRAM has a
+grid of its own on M5 to M7 that meets the M8 straps.
 
 The top's IR analysis draws each partition's power at the middle of each of
 its M6 supply straps, a line down the partition's centre. The M7 straps
 over a partition therefore have a pair of their own on that line, with the
-others at a twenty-fifth of the side, and the bump columns stand over the
+others at a hundredth of the side, and the bump columns stand over the
 two lines.
 
-Power enters from the chip's bump array above the block. Bump columns
-stand 100 um apart, two of them over the partitions' centre lines, and rows
-25 um apart with the rails in turn, so that each rail has a bump every
-50 um along a column (66 for VDD and 60 for VSS). A bump is a 16 um pad
-that feeds its rail wherever an M9 strap of that rail crosses an M8 strap
-of the same rail under the pad. The integration notes give the positions.
-The plan's 100 um square pitch for each rail gave 2.2% on VSS even with
-columns over the partitions' lines, and one point per bump on a 1.6 um
-strap gave 36%.
+Power enters from the chip's bump array above the block, at the plan's
+100 um square pitch for each rail. Bump columns stand 100 um apart, two of
+them over the partitions' centre lines, and VSS stands 50 um north of VDD,
+so that each rail has a bump every 100 um along a column (36 for VDD and
+30 for VSS). A bump is a 16 um pad that feeds its rail wherever an M9 strap
+of that rail crosses an M8 strap of the same rail under the pad. The
+integration notes give the positions. On that array, 1.8 um M8 and M9
+straps with the partitions' M7 at a twenty-fifth of the side gave 2.32% on
+VSS (runs/2026-12-23-reset-scan-ir.rst, section 3), and one point per bump
+on a 1.6 um strap gave 36%.
 
 The static drops of the two levels add, so the limit of 3% per rail is
 shared out as this table gives. The IR analysis uses 4 mW for each

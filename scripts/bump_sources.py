@@ -19,15 +19,15 @@ import sys
 DIE_WIDTH  = 562.68
 DIE_HEIGHT = 534.6
 
-# Bump array: columns 100 um apart, two of them over the partitions'
-# centre lines, and rows 25 um apart with the rails in turn, so that each
-# rail has a bump every 50 um along a column
+# Bump array: each rail on a 100 um square pitch, with columns over the
+# partitions' centre lines and VSS 50 um north of VDD, so that rows stand
+# 50 um apart with the rails in turn
 PARTITION_SIDE = 261.36
 COLUMN_PITCH   = 100.0
-ROW_PITCH      = 25.0
+ROW_PITCH      = 50.0
 PAD_SIDE       = 16.0
 COLUMNS        = 6
-ROWS           = 21
+ROWS           = 11
 
 # M8 and M9 straps of the top's grid: first centre of each rail, pitch
 STRAP_PITCH = 6.0
