@@ -154,13 +154,12 @@ set_output_delay {*}$ahb_outside -min 0          [get_ports {scan_out[10]}]
 # Each reset pin also gets an input delay of 0 on its own clock, so that
 # the timer counts its synchronizers as constrained endpoints; the bounds
 # below are what holds them.
-set_input_delay {*}$outside     0 [get_ports rst_n]
-set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
+set_input_delay {*}$ahb_outside 0 [get_ports {rst_n hresetn}]
 
-# rst_n is asynchronous and reaches only two-flop synchronizers, the core
-# reset in clk and the CORE_RESET flag in hclk. The wire to their first
-# stage is bounded by one clk period; hold is not checked because the
-# synchronizer resolves either outcome.
+# rst_n is asynchronous and reaches only its two-flop synchronizer in hclk,
+# whose output the clk side synchronizes again (a crossing below). The wire
+# to its first stage is bounded by one clk period; hold is not checked
+# because the synchronizer resolves either outcome.
 set_max_delay $clk_func -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous into synchronizers (see the bound above)
 set_false_path -hold -from [get_ports rst_n]
@@ -175,16 +174,17 @@ set_false_path -hold -from [get_ports hresetn]
 # Crossings between clk and hclk
 # ------------------------------------------------------------------------
 
-# hclk to clk: the commit request into its two-flop synchronizer, and the
-# staging words and target into the write register, whose clock gate opens
-# only on the synchronized request while the staging register is held. The
-# data path is bounded by one clk period, clock latency aside.
+# hclk to clk: the commit request and the synchronized core reset into
+# their two-flop synchronizers, and the staging words and target into the
+# write register, whose clock gate opens only on the synchronized request
+# while the staging register is held. The data path is bounded by one clk
+# period, clock latency aside.
 set_max_delay $clk_func -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Asynchronous clocks, so hold across the crossing has no meaning (see above)
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# clk to hclk: the commit acknowledge into its two-flop synchronizer,
-# bounded the same way.
+# clk to hclk: the commit acknowledge and the clk side's reset into their
+# two-flop synchronizers, bounded the same way.
 set_max_delay $clk_func -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Asynchronous clocks, so hold across the crossing has no meaning (see above)
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -132,11 +132,23 @@ their ``+test=`` argument.
      - Through the synchronizers ``key_ready`` stays high for two or three
        ``clk`` cycles after ``rst_n`` falls, and a ``COMMIT`` in that window
        gets OKAY, which outcomes stated against the raw pins did not allow.
+       With separate synchronizers in each clock, the ``clk`` side also
+       entered reset up to 2.4 ns before the register block refused a
+       ``COMMIT``, so a ``COMMIT`` was answered OKAY while the core was in
+       reset.
      - minor
      - Every reset outcome is stated in synchronized cycles, from the pin's
        edge to the first cycle in which each port again accepts a transfer.
+       ``rst_n`` enters through ``hclk`` alone, the ``clk`` side takes its
+       reset from there, and the register block takes a ``COMMIT`` again
+       only once the ``clk`` side's release is seen, so a ``COMMIT`` is
+       answered OKAY only while the ``clk`` side is out of reset
+       (Interface, section 5, Specification, section 7.2).
      - ``+test=core_reset``, ``+test=bus_reset``, each with keys offered
-       during the reset and an access in the first cycle after it
+       during the reset and an access in the first cycle after it;
+       ``+test=commit_reset`` with a ``COMMIT`` at each ``hclk`` edge
+       around the fall of ``rst_n`` at eight pin phases and around short
+       pulses
    * - R12
      - Sending all 32 group enables to partition 0 needs a partition number
        inside each partition, which identical netlists do not have.

@@ -91,10 +91,12 @@ the top's analysis again.
 5 Clocks and resets
 ===================
 
-``clk`` (769 ps, or 840 ps at the specification's grade) enters at the middle of the west edge and ``hclk`` (2 ns) at
-the south edge. Both are free running. ``rst_n`` and ``hresetn`` are
-synchronized inside the block on both edges, so they may change at any
-time. The sections on reset in the Specification give what each does.
+``clk`` (769 to 840 ps) enters at the middle of the west edge and ``hclk``
+(2 ns or slower) at the south edge. Both are free running, and ``hclk``
+must run during a core reset, because the ``clk`` side takes its reset
+through ``hclk``. ``rst_n`` and ``hresetn`` are synchronized inside the
+block on both edges, so they may change at any time. The sections on reset
+in the Specification give what each does.
 
 An H-tree carries ``clk`` from its pin to five taps, each partition's
 ``clk`` pin and the root of the top's own tree, as the Specification

@@ -189,20 +189,26 @@ Bubble                        ``key_ready`` is low in the cycle before the bubbl
 ============================  ==================================================================
 
 Each reset pin is asynchronous, active low, and must be held low for at
-least three ``hclk`` cycles (6 ns). Its edges are synchronized by two flops
-in the clock of each domain it resets. Below, *S* is the edge of that clock
-at which the first synchronizer flop takes the new level, which is the first
-rising edge after the pin changes, or the second when the pin changes within
-its setup and hold window. The table gives what each port does, counted in
-the port's own clock.
+least three ``hclk`` cycles (6 ns). A core reset whose ``rst_n`` falls
+within three ``hclk`` cycles after ``hresetn`` rises counts as overlapping
+the AHB reset. ``hclk`` must run during a core reset. The edges of each pin
+are synchronized by two flops in ``hclk``, and the ``clk`` side takes its
+reset from the ``rst_n`` synchronizer through a register and two more
+flops, so that the core enters reset only after a ``COMMIT`` is refused. Below, *S* is the edge
+at which the first synchronizer flop of the port's clock takes the new
+level. In ``hclk`` that is the first rising edge after the pin changes, or
+the second when the pin changes within its setup and hold window. In
+``clk`` it is the first or second ``clk`` edge after ``hclk`` edge S+2, and
+*R* is the first or second ``hclk`` edge after ``clk`` edge S+1 of the rise.
+The table gives what each port does, counted in the port's own clock.
 
 ==================  ======================================  ======================================  ==========================================
 Pin edge            Key link (``clk``)                      Result link (``clk``)                   AHB port (``hclk``)
 ==================  ======================================  ======================================  ==========================================
 ``rst_n`` falls     last transfer at S+2, which is lost,    last transfer at S+2, ``res_valid``     a ``COMMIT`` gets ERROR from S+2 on
                     ``key_ready`` low after S+2             low after S+2, the other results lost
-``rst_n`` rises     ``key_ready`` high after S+2, the       ``res_valid`` low until the first new   a ``COMMIT`` is taken as usual from S+2 on
-                    first transfer at S+3                   result
+``rst_n`` rises     ``key_ready`` high after S+2, the       ``res_valid`` low until the first new   a ``COMMIT`` gets ERROR up to R+1 and is
+                    first transfer at S+3                   result                                  taken as usual from R+2 on
 ``hresetn`` falls   no effect                               no effect                               address phases ignored from S+2 on,
                                                                                                     ``hreadyout`` 1 and ``hresp`` OKAY
 ``hresetn`` rises   no effect                               no effect                               first address phase at S+2, a ``COMMIT``
@@ -210,8 +216,10 @@ Pin edge            Key link (``clk``)                      Result link (``clk``
 ==================  ======================================  ======================================  ==========================================
 
 Keys taken before the core reset whose results have not been taken by S+2
-are lost. An AHB transfer whose data phase is in progress at S+2 of
-``hresetn`` may or may not take effect. The tables and the key-bit selection are kept through either reset
+are lost. A ``COMMIT`` is answered OKAY only when its address phase ends
+while the ``clk`` side is out of reset. An AHB transfer whose data phase ends at S+2 of
+``hresetn`` takes effect. One whose data phase has not ended by then may or
+may not. The tables and the key-bit selection are kept through either reset
 alone. After power-up (both resets) every table, the key-bit selection and
 the staging register are undefined until written, and so are the rules and
 action of any key that reads an unwritten word.

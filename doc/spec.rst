@@ -331,13 +331,21 @@ and a waiting ``COMMIT`` gets ERROR (section 7.2).
 7.1 Scheme
 ----------
 
-Each reset pin is asynchronous and active low. It reaches its domain through
-a ``pcl_sync2`` synchronizer, so both of its edges are synchronized, and
-every other flop takes a synchronous reset from that synchronized reset. The
-partition registers its ``rst_n`` input once and uses that register, so it
-enters and leaves reset one edge after the top. The ``hclk`` side has its
-own ``pcl_sync2`` of the ``rst_n`` pin, whose output is the flag
-``CORE_RESET``. The acknowledge synchronizer has no reset, and for the first
+Each reset pin is asynchronous and active low, and both of its edges are
+synchronized. ``hresetn`` reaches ``hclk`` through a ``pcl_sync2``. ``rst_n``
+reaches ``hclk`` through a ``pcl_sync2`` (``u_core_reset_sync``). The
+``hclk`` register ``core_release`` falls with that synchronizer's output and
+rises only once the ``clk`` side is seen in reset, so that every pulse the
+synchronizer takes reaches the ``clk`` side, which takes its reset from
+``core_release`` through a second ``pcl_sync2`` (``u_reset_sync``). The core
+thus enters reset only after the register block refuses a ``COMMIT``. A
+third ``pcl_sync2`` (``u_core_ready_sync``) brings the ``clk`` side's reset
+back to ``hclk``. ``CORE_RESET`` is set while the first synchronizer reads
+reset, ``core_release`` is low or the third reads reset, so a ``COMMIT`` is
+taken again only once the ``clk`` side has left reset. Every other flop takes a synchronous reset
+from its domain's synchronized reset. The partition registers its ``rst_n``
+input once and uses that register, so it enters and leaves reset one edge
+after the top. The acknowledge synchronizer has no reset, and for the first
 two cycles after ``hresetn`` the ``hclk`` side counts the handshake as busy
 while that synchronizer fills.
 
@@ -349,17 +357,22 @@ a flop with a synchronous reset, these are timed as data and a reset can
 never change one in the window in which the SRAM samples it.
 
 Each reset pin must be held low for at least three ``hclk`` cycles (6 ns),
-so that both synchronizers see it.
+so that its synchronizer sees it, and ``hclk`` must run during a core reset.
 
-Edges below are counted in the clock of the domain concerned. The first
-synchronizer flop takes the new level of the pin at the first rising edge
-after the pin changes, or at the second when the pin changes within its
-setup and hold window. That edge is called *S*.
+Edges below are counted in the clock of the domain concerned, and *S* is
+the edge at which the first synchronizer flop of that domain takes the new
+level. In ``hclk`` that is the first rising edge after the pin changes, or
+the second when the pin changes within its setup and hold window. In
+``clk`` it is the first or second edge after ``hclk`` edge S+2, at which
+``core_release`` changes.
 
 7.2 Core reset alone
 --------------------
 
-This table gives the outcome of ``rst_n`` at each ``clk`` edge.
+This table gives the outcome of ``rst_n`` at each ``clk`` edge. Its *S*
+follows edge S+2 of the ``hclk`` table below, so the ``clk`` side enters
+reset at least one ``hclk`` and two ``clk`` cycles after ``CORE_RESET`` is
+set.
 
 ======  ===================================================  ===================================================
 Edge    After the pin falls                                  After the pin rises
@@ -379,25 +392,38 @@ its table, and its loss is reported through ``LOST``. ``res_valid`` stays low
 after the reset until the first new result.
 
 This table gives the outcome at each ``hclk`` edge, counted from the same
-pin edge through the ``CORE_RESET`` synchronizer.
+pin edge through ``u_core_reset_sync``. On the rise, *R* is the first or
+second ``hclk`` edge after ``clk`` edge S+1, at which ``u_core_ready_sync``
+takes the ``clk`` side's release.
 
 ======  ===================================================  ===================================================
 Edge    After the pin falls                                  After the pin rises
 ======  ===================================================  ===================================================
-S+1     ``CORE_RESET`` set                                   ``CORE_RESET`` clear
-S+2     ``CORE_RESET`` acts: a ``COMMIT`` gets ERROR, a      the first ``COMMIT`` is taken as usual
-        pending request is dropped, ``LOST`` is set if a
-        commit is outstanding
+S+1     ``CORE_RESET`` set                                   the pin is seen high
+S+2     ``CORE_RESET`` acts: a ``COMMIT`` gets ERROR, a      ``core_release`` rises and the ``clk`` side
+        pending request is dropped, ``LOST`` is set if a     follows, a ``COMMIT`` still gets ERROR
+        commit is outstanding. ``core_release`` falls
+        and the ``clk`` side follows.
+R+1                                                          ``CORE_RESET`` clear
+R+2                                                          the first ``COMMIT`` is taken as usual
 ======  ===================================================  ===================================================
+
+A ``COMMIT`` whose address phase ends at S+1 or earlier is answered OKAY,
+and the ``clk`` side's control state is reset no earlier than one ``hclk``
+and two ``clk`` cycles after that edge. One whose address phase ends at R+2 or later is
+taken by a ``clk`` side that has left reset at least one ``hclk`` cycle
+before. So a ``COMMIT`` is answered OKAY only when its address phase ends
+while the ``clk`` side is out of reset.
 
 A commit is outstanding from its OKAY until two ``hclk`` cycles after the
 synchronized acknowledge is seen low, and also while the synchronized
-acknowledge is high. The reset removes a token, and drops the acknowledge,
-no earlier than two ``clk`` cycles after the pin falls, so ``CORE_RESET``
-never reaches the ``hclk`` logic later than the low acknowledge does. The two
-cycles for which the commit stays outstanding cover the rest, and a commit
-lost to the reset always sets ``LOST``. Reads, staging writes and ``TARGET``
-writes go on during the core reset. A staging write that waits for a copy
+acknowledge is high. The ``clk`` side removes a token, and drops the
+acknowledge, only after ``CORE_RESET`` is set, so a commit in flight is
+still outstanding when the flag rises, and a commit lost to the reset sets
+``LOST`` unless the resets overlap (section 7.4). The ``clk`` side can still
+take a request that S+2 dropped before its own reset acts, so ``BUSY`` can
+read 1 again for a few cycles while ``CORE_RESET`` is set. Reads, staging
+writes and ``TARGET`` writes go on during the core reset. A staging write that waits for a copy
 proceeds once the request is dropped.
 
 7.3 AHB reset alone
@@ -612,8 +638,9 @@ Signal                          From            To              Crossing
 ==============================  ==============  ==============  ======================================================
 Commit request                  ``hclk``        ``clk``         ``pcl_sync2``
 Commit acknowledge              ``clk``         ``hclk``        ``pcl_sync2``
-``rst_n`` pin                   pin             ``clk``         ``pcl_sync2``
-``rst_n`` pin (``CORE_RESET``)  pin             ``hclk``        ``pcl_sync2``
+``rst_n`` pin                   pin             ``hclk``        ``pcl_sync2`` (``u_core_reset_sync``)
+Core reset                      ``hclk``        ``clk``         ``pcl_sync2`` (``u_reset_sync``)
+Core reset release              ``clk``         ``hclk``        ``pcl_sync2`` (``u_core_ready_sync``)
 ``hresetn`` pin                 pin             ``hclk``        ``pcl_sync2``
 Staging words and ``TARGET``    ``hclk``        ``clk``         held while the request is high, maximum delay of
                                                                 one ``clk`` period on the data path alone

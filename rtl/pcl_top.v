@@ -44,23 +44,47 @@ module pcl_top (
   wire reset_n;
   wire hreset_n;
   wire core_running;
+  wire core_reset_pin_n;
+  wire core_ready;
+  reg  core_release;
+
+  // rst_n enters through the hclk synchronizer alone, and the clk side
+  // takes its reset from core_release, so the core enters reset only after
+  // the register block refuses a COMMIT. core_release falls with the pin
+  // and rises only once the clk side is seen in reset, so a short pulse
+  // always reaches the clk side. A COMMIT is taken again only once the clk
+  // side's release has come back through u_core_ready_sync.
+  pcl_sync2 u_core_reset_sync (
+    .clk (hclk),
+    .d   (rst_n),
+    .q   (core_reset_pin_n)
+  );
+
+  always @(posedge hclk) begin
+    if (!core_reset_pin_n)
+      core_release <= 1'b0;
+    else if (!core_ready)
+      core_release <= 1'b1;
+  end
 
   pcl_sync2 u_reset_sync (
     .clk (clk),
-    .d   (rst_n),
+    .d   (core_release),
     .q   (reset_n)
   );
+
+  pcl_sync2 u_core_ready_sync (
+    .clk (hclk),
+    .d   (reset_n),
+    .q   (core_ready)
+  );
+
+  assign core_running = core_reset_pin_n & core_release & core_ready;
 
   pcl_sync2 u_hreset_sync (
     .clk (hclk),
     .d   (hresetn),
     .q   (hreset_n)
-  );
-
-  pcl_sync2 u_core_reset_sync (
-    .clk (hclk),
-    .d   (rst_n),
-    .q   (core_running)
   );
 
   // ------------------------------------------------------------------------

@@ -34,19 +34,28 @@ model = ["sim/fakeram_256x64.v"]
 # Crossings
 # ------------------------------------------------------------------------
 
-# Core reset pin, into the clk reset synchronizer and the hclk flag
-# synchronizer that reports CORE_RESET
+# Core reset pin, into its hclk synchronizer alone
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pin; both edges pass a two-flop synchronizer in each domain that reads it"
+reason = "asynchronous reset pin; both edges pass a two-flop synchronizer in hclk, whose output alone carries the core reset on"
+
+# Core reset, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_release"]
+reason = "the hclk side's core reset, a register that rises only once the clk side is seen in reset, so each level is held until the clk side has taken it"
+
+# Core reset release, clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_sync.second"]
+reason = "the clk side's synchronized reset, a level that changes only after the pin's level has been held; the register block counts the core as running only once it is high here"
 
 # AHB reset pin
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-modes  = ["func"]
 reason = "asynchronous reset pin; both edges pass a two-flop synchronizer"
 
 # Commit request, hclk to clk
