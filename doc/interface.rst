@@ -19,9 +19,9 @@ of the port's domain takes effect (section 5).
 ==============  ===  =====  =======  ============  ============================================================
 Port            Dir  Width  Clock    Reset value   Meaning
 ==============  ===  =====  =======  ============  ============================================================
-``clk``         in   1      —        —             core clock, 840 ps, or 769 ps in the 1.30 GHz grade
+``clk``         in   1      —        —             core clock, 769 to 840 ps
 ``rst_n``       in   1      async    —             core reset, active low
-``hclk``        in   1      —        —             AHB clock, 2 ns
+``hclk``        in   1      —        —             AHB clock, 2 ns or slower
 ``hresetn``     in   1      async    —             AHB reset, active low
 ``key_valid``   in   1      clk      —             a key is offered
 ``key_ready``   out  1      clk      0             the block can take a key (register)
@@ -352,15 +352,20 @@ Bit    Field         Reset         Meaning
 =====  ============  ============  =========================================================================
 0      BUSY          1             a commit is outstanding, or the two cycles after ``hresetn`` have not
                                    passed
-1      LOST          0             sticky, a commit was outstanding when ``CORE_RESET`` rose
-2      CORE_RESET    not reset     ``rst_n`` is asserted, as seen through the ``hclk`` synchronizer
+1      LOST          0             sticky, a commit was outstanding when ``CORE_RESET`` rose. It need not
+                                   be set when the resets overlap (section 5).
+2      CORE_RESET    not reset     the core is in reset, 1 after edge S+1 of ``rst_n`` falling until edge
+                                   R+1 of its rise (section 5)
 =====  ============  ============  =========================================================================
 
 A commit is outstanding from its OKAY until two ``hclk`` cycles after the
 synchronized acknowledge from the ``clk`` side is seen low, and also while
 that acknowledge is high, which can follow an ``hresetn``. ``BUSY`` is 0
 only when the commit's table write has finished. ``LOST`` means that the
-word may or may not have been written, and software commits it again.
+word may or may not have been written, and software commits it again. A
+read of ``STATUS`` returns ``BUSY`` and ``CORE_RESET`` as they were before
+the edge that ends its address phase, and ``LOST`` as it is after that edge,
+with a set or a write of 1 at that edge applied.
 
 7.6 INFO
 --------
@@ -411,13 +416,14 @@ resource, and in the other cases that a testbench must check.
    * - ``COMMIT`` while ``CORE_RESET`` is 1
      - ERROR at once, nothing committed.
    * - Core reset while a commit is outstanding
-     - The request, if still pending, is dropped and ``LOST`` is set. The word
-       may or may not be written. A ``COMMIT`` waiting at that time gets ERROR.
+     - The request, if still pending, is dropped and ``LOST`` is set, unless
+       the resets overlap (section 5). The word may or may not be written. A
+       ``COMMIT`` waiting at that time gets ERROR.
    * - ``COMMIT`` during the AHB reset
      - Not seen, because address phases are ignored. Nothing is committed.
    * - AHB reset while a commit is outstanding
-     - A commit answered OKAY before S+2 is carried out, and one whose data
-       phase is still in progress at S+2 may or may not be. After the reset
+     - A commit whose OKAY ends its data phase by S+2 is carried out, and one
+       still waiting then may or may not be (section 5). After the reset
        ``BUSY`` reads 1 until the commit is complete, and a new ``COMMIT``
        waits. ``LOST`` is cleared.
    * - Staging or ``TARGET`` write while a commit is busy

@@ -448,14 +448,19 @@ staging register, which is not reset, still holds the word when it is
 copied. After the reset the ``hclk`` side never raises a request while the
 synchronized acknowledge is high, so an old acknowledge cannot complete a
 new request, and ``STATUS.BUSY`` reads 1 until the old commit is complete.
-A transfer whose data phase is in progress at S+2 may or may not take
-effect.
+A transfer whose data phase ends at S+2 takes effect. One whose data phase
+has not ended by then may or may not.
 
 7.4 Both resets
 ---------------
 
-Both resets together are a power-up. The outcome of a commit in flight when
-the two resets overlap is undefined, and ``LOST`` is not set for it.
+The resets overlap when both pins are low at the same time. A core reset
+whose ``rst_n`` falls within three ``hclk`` cycles after ``hresetn`` rises
+also counts as overlapping, because ``CORE_RESET`` then acts in the two
+cycles in which the handshake counts as busy and is not yet seen as
+outstanding. Both resets together are a power-up. A commit in flight when
+the resets overlap may or may not be written, and ``LOST`` need not be set
+for it.
 
 8 Requests that meet on one resource
 ====================================
@@ -484,8 +489,8 @@ Handshake                             a ``COMMIT`` and ``CORE_RESET`` rising    
 Table word                            two commits to one word                      carried out in the order of their OKAY, the later stays
 Key link                              a key transfer at S+2 of a core reset        accepted and lost
 Result link                           a result transfer at S+2 of a core reset     completes with a valid result
-Handshake                             ``rst_n`` and ``hresetn`` overlapping a      the commit's outcome is undefined and ``LOST`` is not set
-                                      commit
+Handshake                             ``rst_n`` and ``hresetn`` overlapping a      the word may or may not be written, and ``LOST`` need not
+                                      commit                                       be set (section 7.4)
 ====================================  ===========================================  ==========================================================
 
 9 Undefined state
