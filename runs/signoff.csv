@@ -5,13 +5,13 @@ pcl_part,cell_area_um2,2514.45
 pcl_part,core_area_um2,67184.6
 pcl_part,die_area_um2,68309
 pcl_part,excepted_endpoints,0
-pcl_part,exceptions,2
+pcl_part,exceptions,1
 pcl_part,hold_slack_ns,0.014525
 pcl_part,period_ns,0.84
 pcl_part,power_mw,137.989
 pcl_part,setup_slack_ns,0.100625
 pcl_part,synth_cells,13294
-pcl_part,timed_endpoints,21002
+pcl_part,timed_endpoints,23807
 pcl_part,wire_length_um,851823
 pcl_part_1300,bench_latency_cycles,19
 pcl_part_1300,bench_lookups_per_cycle,1
@@ -19,13 +19,13 @@ pcl_part_1300,cell_area_um2,2514.45
 pcl_part_1300,core_area_um2,67184.6
 pcl_part_1300,die_area_um2,68309
 pcl_part_1300,excepted_endpoints,0
-pcl_part_1300,exceptions,2
+pcl_part_1300,exceptions,1
 pcl_part_1300,hold_slack_ns,0.014525
 pcl_part_1300,period_ns,0.769
 pcl_part_1300,power_mw,143.717
 pcl_part_1300,setup_slack_ns,0.029625
 pcl_part_1300,synth_cells,13294
-pcl_part_1300,timed_endpoints,21002
+pcl_part_1300,timed_endpoints,23807
 pcl_part_1300,wire_length_um,851823
 pcl_top,bench_latency_cycles,19
 pcl_top,bench_lookups_per_cycle,1
