@@ -68,6 +68,13 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-22  pcl_part  d88a6ad     rel 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-22-release-1.2.rst
 2026-12-22  pcl_top   d88a6ad     rel 769       +43.6      0          +8.6      0         0      3,320 um2   2026-12-22-release-1.2.rst
 2026-12-22  pcl_top   d88a6ad     rel 840       +106.8     0          +8.6      0         0      3,320 um2   2026-12-22-release-1.2.rst
+2026-12-23  pcl_top   2366903     IR trials     n/a        n/a        n/a       n/a       n/a    n/a         2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_part  0df6668     S/O 769 (c)   +29.6      0          +14.5     0         0      2,514 um2   2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_part  0df6668     S/O 840 (c)   +100.6     0          +14.5     0         0      2,514 um2   2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_part  3daec3c     rel 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_part  3daec3c     rel 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_top   3daec3c     S/O 769       +33.7      0          +11.5     0         0      3,334 um2   2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_top   3daec3c     S/O 840       +90.5      0          +11.5     0         0      3,334 um2   2026-12-23-reset-scan-ir.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
 
 (a) The whole runs failed ``levels`` alone, having started before the
@@ -78,3 +85,9 @@ passed in runs limited to them (2026-12-22-leaf-spread.rst, section 4).
 check, which could not start its bench; its figures are as given. Rows
 marked "rel" are runs with the release bars; those of commit d88a6ad
 are release 1.2's.
+
+(c) The release-mode run of commit 0df6668 failed only the record check
+at the partition, whose endpoint counts the new scan-enable constraints
+move; the figures were recorded again and the runs of commit 3daec3c on
+the same layouts passed. The top's runs of commit 3daec3c ran with
+``--record``.

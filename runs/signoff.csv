@@ -29,31 +29,31 @@ pcl_part_1300,timed_endpoints,23807
 pcl_part_1300,wire_length_um,851823
 pcl_top,bench_latency_cycles,19
 pcl_top,bench_lookups_per_cycle,1
-pcl_top,cell_area_um2,3320.25
+pcl_top,cell_area_um2,3333.92
 pcl_top,core_area_um2,300809
 pcl_top,die_area_um2,300809
-pcl_top,excepted_endpoints,1116
-pcl_top,exceptions,10
-pcl_top,hold_slack_ns,0.008553
-pcl_top,max_delays_ns,1.609
+pcl_top,excepted_endpoints,24208
+pcl_top,exceptions,13
+pcl_top,hold_slack_ns,0.011549
+pcl_top,max_delays_ns,11.609
 pcl_top,period_ns,0.84
-pcl_top,power_mw,590.715
-pcl_top,setup_slack_ns,0.106793
-pcl_top,synth_cells,11578
-pcl_top,timed_endpoints,26712
-pcl_top,wire_length_um,374174
+pcl_top,power_mw,590.701
+pcl_top,setup_slack_ns,0.090468
+pcl_top,synth_cells,11575
+pcl_top,timed_endpoints,32497
+pcl_top,wire_length_um,375646
 pcl_top_1300,bench_latency_cycles,19
 pcl_top_1300,bench_lookups_per_cycle,1
-pcl_top_1300,cell_area_um2,3320.25
+pcl_top_1300,cell_area_um2,3333.92
 pcl_top_1300,core_area_um2,300809
 pcl_top_1300,die_area_um2,300809
-pcl_top_1300,excepted_endpoints,1116
-pcl_top_1300,exceptions,10
-pcl_top_1300,hold_slack_ns,0.008553
-pcl_top_1300,max_delays_ns,0.769
+pcl_top_1300,excepted_endpoints,24208
+pcl_top_1300,exceptions,13
+pcl_top_1300,hold_slack_ns,0.011549
+pcl_top_1300,max_delays_ns,10.769
 pcl_top_1300,period_ns,0.769
-pcl_top_1300,power_mw,615.756
-pcl_top_1300,setup_slack_ns,0.043608
-pcl_top_1300,synth_cells,11578
-pcl_top_1300,timed_endpoints,26712
-pcl_top_1300,wire_length_um,374174
+pcl_top_1300,power_mw,615.739
+pcl_top_1300,setup_slack_ns,0.033668
+pcl_top_1300,synth_cells,11575
+pcl_top_1300,timed_endpoints,32497
+pcl_top_1300,wire_length_um,375646

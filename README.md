@@ -22,18 +22,57 @@ end caps and fill), against the statement of work's estimate of about
 log-depth prefix OR with a parallel encoder (Specification, sections 4.1
 and 13); scan, hold cells, spares and repair then add the rest.
 
-**Status: release 1.2 is made; it is commit d88a6ad (tag
-`release-1.2`).** `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of that commit built both levels from RTL to GDS and passed all 21
-of its steps in 123 minutes: SIGNOFF PASS with the release bars for
-`pcl_part_1300` (29 checks), `pcl_part` (29), `pcl_top_1300` (30) and
-`pcl_top` (30), every project check at 769 and 840 ps, the four-state
-runs and the scan flushes (runs/2026-12-22-release-1.2.rst, section 4).
-Release 1.2 is signed off at the 1.30 GHz grade and at the
-specification's 1.19 GHz. Commit d88a6ad differs from the candidate
-b35ce22 only in the README and the run record. `signoff/pending` is
-empty. The figures below come from the runs named in each row; this
-README was updated after the release commit, with that run's results.
+**Status: release 1.2 is commit d88a6ad (tag `release-1.2`). The
+commits after it mend three of its faults and were laid out again from
+RTL** (section Changes after release 1.2). `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 0df6668 built both
+levels. Its partition runs failed only the record check, since the new
+scan-enable constraints move the partition's endpoint counts, so those
+figures were recorded again (commit 3daec3c). On the same layouts,
+`pcl_part` and `pcl_part_1300` then gave SIGNOFF PASS with the release
+bars, and `pcl_top` and `pcl_top_1300` gave SIGNOFF PASS with `--record`,
+29 checks each, and the top's new figures are in `runs/signoff.csv`. Every
+project check passed at 769 and 840 ps except one: the top's clock tree
+below its tap is 11.7 ps shallower than the partitions' at SS, against a
+share of 10 ps (Open items). The figures below come from that build and
+those runs (runs/2026-12-23-reset-scan-ir.rst, section 4).
+`signoff/pending` is empty.
+
+## Changes after release 1.2
+
+Ports, function, latency and outlines are release 1.2's, except the core
+reset's timing at the AHB port and the timing of `CORE_RESET`.
+
+- **Core reset order.** Release 1.2 answered a `COMMIT` with OKAY up to
+  2.4 ns after the core's control state had been reset, because `rst_n`
+  reached `clk` and `hclk` through separate synchronizers and the `clk`
+  side always entered reset first. Now `rst_n` enters through `hclk`
+  alone, the `clk` side takes its reset from the `hclk` side, and the
+  register block takes a `COMMIT` again only once the `clk` side's release
+  is seen, so a `COMMIT` is answered OKAY only while the `clk` side is out
+  of reset (Interface, section 5, Specification, section 7). Two directed
+  cases in the bench's `commit_reset` run fail on the old order.
+- **Scan enable in shift.** Sign-off and flat timing held `scan_en` by
+  case analysis in both modes, so its tree was never timed. Mode `shift`
+  now times it as an input against each clock (Specification,
+  section 10.6). Nothing needed repair.
+- **Top's IR drop on the plan's bump array.** The top met its 2% share
+  only with a bump of each rail every 50 um along a column. The bumps now
+  stand on the plan's 100 um square pitch for each rail, with columns over
+  the partitions' centre lines and VSS 50 um north of VDD, and the top's
+  grid carries them with 2 um M8 and M9 straps and M7 over the partitions
+  at a hundredth of their side (Specification, section 12, integration
+  notes, section 4).
+- **Documents.** When a core reset counts as overlapping the AHB reset and
+  what a commit then gives, the clock ranges (`clk` 769 to 840 ps, `hclk`
+  2 ns or slower), when a `STATUS` read samples its fields, and that a
+  transfer whose data phase ends at S+2 of `hresetn` takes effect
+  (Interface, sections 1, 5, 7.5 and 9, Specification, sections 7.2 to
+  7.4).
+
+The scripted ECO stage (`make eco`, tools/README.rst, section 7) is
+outside `make signoff` and CI. It ran at commit bd75a27, where it made
+release 1.1's ECO 1, and the new layout needed no ECO.
 
 ## Release 1.2
 
@@ -105,42 +144,41 @@ project check.
 ## Targets and results
 
 Each row gives a target of the specification, its limit and the figures
-of release 1.2's layouts at the 1.30 GHz grade (769 ps) and at the
-specification's 1.19 GHz (840 ps), with the run that made them. The
-sign-off figures and the project checks' figures come from the release
-run of commit d88a6ad (runs/2026-12-22-release-1.2.rst, section 4),
-whose figures equal those of the first release-mode run of commit
-b35ce22 and of `make checks` on the layouts of commit 243b286
-(runs/2026-12-22-leaf-spread.rst). Slack is at SS (0.63 V,
-100 C) with 5% OCV for setup, and at FF for hold. Rows without a period
-do not depend on it.
+of the layouts built from commit 0df6668 at the 1.30 GHz grade (769 ps) and
+at the specification's 1.19 GHz (840 ps), with the run that made them. The
+sign-off figures come from the runs of commit 3daec3c on those layouts and
+the project checks' figures from the `make signoff` run of commit 0df6668
+(runs/2026-12-23-reset-scan-ir.rst, section 4). Slack is at SS (0.63 V,
+100 C) with 5% OCV for setup, and at FF for hold. Rows without a period do
+not depend on it.
 
 | Target | Limit | 769 ps | 840 ps | Run |
 |---|---|---|---|---|
 | Core clock, setup / hold, partition | 0 | +29.6 / +14.5 ps | +100.6 / +14.5 ps | sign-off of pcl_part_1300, pcl_part |
-| Core clock, setup / hold, top | 0 | +43.6 / +8.6 ps | +113.1 / +8.6 ps | sign-off of pcl_top_1300, pcl_top |
-| Flat timing, func, setup / hold | 0 | +24.7 / +10.4 ps | +95.7 / +10.4 ps | `make checks` |
-| Flat timing, shift (100 MHz), setup / hold | 0 | +133.5 / +10.4 ps | | `make checks` |
-| Insertion, clk pin to every flop and SRAM | 595 ps | 458.5 ps SS, 318.0 ps FF | | `make checks` |
-| Skew over every flop and SRAM | 100 ps | 20.2 ps SS, 31.7 ps FF | | `make checks` |
-| Arrival at the five taps | within 20 ps | 2.3 ps SS, 11.8 ps FF | | `make checks` |
-| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 20.2 ps | | `make checks` |
-| Top's tree against the partitions' mean (share, at SS) | 10 ps | -1.2 ps (FF +17.0 ps, not a limit) | | `make checks` |
-| Partition port budgets in flat timing | 0 | worst setup +60.0 ps (wr), hold +26.0 ps (scan_in) | | `make checks` |
+| Core clock, setup / hold, top | 0 | +33.7 / +11.5 ps | +90.5 / +11.5 ps | sign-off of pcl_top_1300, pcl_top |
+| Flat timing, func, setup / hold | 0 | +24.7 / +12.3 ps | +95.7 / +12.3 ps | `make checks` |
+| Flat timing, shift (100 MHz), setup / hold | 0 | +257.4 / +12.3 ps | | `make checks` |
+| Flat timing, `scan_en` in shift, setup / hold | 0 | +6,919.4 ps SS / +50.5 ps FF | | `make checks` |
+| Insertion, clk pin to every flop and SRAM | 595 ps | 459.4 ps SS, 311.6 ps FF | | `make checks` |
+| Skew over every flop and SRAM | 100 ps | 21.4 ps SS, 24.3 ps FF | | `make checks` |
+| Arrival at the five taps | within 20 ps | 7.7 ps SS, 6.2 ps FF | | `make checks` |
+| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 19.5 ps | | `make checks` |
+| Top's tree against the partitions' mean (share, at SS) | 10 ps | **-11.7 ps, missed** (FF +8.7 ps, not a limit) | | `make checks` |
+| Partition port budgets in flat timing | 0 | worst setup +50.9 ps (scan_in), hold +24.8 ps (scan_in) | | `make checks` |
 | Scan chains, longest clk chain against their mean (project goal) | within 10% | 1,637 or 1,638 flops in each of the ten clk chains, spares included | | `make scan-sim-top` |
-| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.54% top | | `make checks` |
-| SLVT share of cells | 32% | 10.58% partition, 22.01% top | | `make checks` |
+| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.67% top | | `make checks` |
+| SLVT share of cells | 32% | 10.58% partition, 22.09% top | | `make checks` |
 | Spare cells, share of cell area (plan) | about 1% | 1.04% partition, 0.87% top | | `make spares` |
 | Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | | sign-off of pcl_part |
 | Die area goals | partition 66,500 to 69,500 um2, top at most 306,000 um2 | 68,309 um2, 300,809 um2 | | sign-off of each level |
 | Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met | | sign-off, `make checks` |
-| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 615.8 mW | 138.0 / 590.7 mW | sign-off of each level |
+| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 615.7 mW | 138.0 / 590.7 mW | sign-off of each level |
 | Static IR drop, partition share | 1% | 0.64% | 0.59% | sign-off of pcl_part_1300, pcl_part |
-| Static IR drop, top share | 2% | VDD 1.32%, VSS 1.41% | VDD 1.27%, VSS 1.35% | sign-off of pcl_top_1300, pcl_top |
+| Static IR drop, top share, on the plan's 100 um bump array | 2% | VDD 1.30%, VSS 1.63% | VDD 1.24%, VSS 1.56% | sign-off of pcl_top_1300, pcl_top |
 | Throughput | 1 key per cycle | 1.000 | 1.000 | bench, `+test=workload` |
 | Latency, key accepted to result valid | 22 cycles | 19 | 19 | bench, `+test=workload` |
-| Cells, partition / top (synthesized) | 44,000 / 24,000 | 13,294 / 11,578 | | sign-off of each level |
-| Mutants caught, partition / top | 85%, control 70% | 100% / 100% (control 100% / 100%) | | sign-off of each level |
+| Cells, partition / top (synthesized) | 44,000 / 24,000 | 13,294 / 11,575 | | sign-off of each level |
+| Mutants caught, partition / top | 85%, control 70% | 100% / 100% (control 95% / 100%) | | sign-off of each level |
 | Line and branch coverage | 90% | 100% / 100% | | sign-off of each level |
 
 ## Spare cells
@@ -150,8 +188,8 @@ global placement in clusters of two INVx2, a BUFx4, two NAND2x1, two
 NOR2x1, an AOI22x1, an OAI22x1 and a scan flop, with a low and a high tie
 (Specification, section 11.4). Every spare input and the flop's D pin are
 on the low tie, the gates' outputs are open, and the spare flops are on
-`clk` and in the scan chains. The table is `make spares` on the release
-1.2 layouts.
+`clk` and in the scan chains. The table is `make spares` on the layouts
+built from commit 0df6668.
 
 | Level | Clusters | Gates | Flops | Ties | Area | Share of cell area |
 |---|---|---|---|---|---|---|
@@ -206,10 +244,28 @@ out of the checkout.
 
 ## Open items
 
-`signoff/pending` lists nothing. What stays open is the limits of the
-estimates, margins found thin, and what the new layout left
-as it was.
+`signoff/pending` lists nothing. What stays open is one project check
+missed by the new layout, the limits of the estimates, margins found thin,
+and what the new layout left as it was.
 
+- **Top's clock tree against the partitions' (missed).** The clock check
+  reads the top's tree below its tap 11.7 ps shallower than the partitions'
+  mean at SS (244.8 against 256.5 ps), against a share of 10 ps; at FF it is
+  +8.7 ps. The mean insertions differ by only 4.8 ps (446.6 against
+  451.4 ps) and the skew is 21.4 ps against 100, because the flow matches
+  the top's tap to the partitions by their whole insertion: it adds delay
+  stages below the tap and then sizes the branch above it. The flow takes a
+  partition's mean latency as the midpoint of its timing view's earliest
+  and latest register, which lies 6.7 ps before the mean of its registers,
+  and after routing the top's tree read 4.6 ps shallower than at the tree
+  step. A smaller leeway for the tap (4 ps in place of 8) gave the same
+  tree, since the delay stages had already met it there. The release 1.2
+  layout read -1.2 ps. In a scratch flat-timing session on this layout,
+  the regular-threshold flavours of the top's two delay stages below the
+  tap took it to +1.5 ps at SS (+12.9 ps at FF, skew 29.4 ps) with setup
+  unchanged; that change was not made to the layout, which would need its
+  sign-off again. `make signoff` therefore fails its `check-clocks` step on
+  this layout.
 - **Sign-off command's launcher.** In the first release-mode run (commit
   b35ce22), `pcl_top_1300`'s mutant check stopped before its bench ran,
   on the sign-off command's own launcher ("Text file busy"), and that run
@@ -222,47 +278,41 @@ as it was.
   GDS (its time stamps), so the top's `levels` check fails until the
   partition's sign-off runs have judged that GDS; `make signoff` runs
   them in that order.
-- **Bench, short core resets.** Run with other seeds and AHB periods
-  than the twelve sign-off runs, `+test=core_reset +seed=2 +hclk_ns=2.0`
-  fails with `STATUS.LOST reads 0`. Its core resets of 1 to 3 `clk`
-  cycles are shorter than the 6 ns that the interface asks for, and the
-  bench still expects `LOST` set when a commit was accepted just before.
-  The fault is the bench's and is in release 1.0's and 1.1's bench too;
-  the bench is locked at release 1.1's, none of the sign-off runs reaches
-  it, and it is not mended.
 - **Estimates.** The SRAMs have the kit's single typical-only views
   (derated 10%) and no layout, so their timing, power and IR drop are
   estimates, and DRC and LVS treat them as black boxes. Sign-off's IR
   analysis draws each partition's power along its centre line; the top's
   grid and bump array are laid out for that (see the integration notes).
 - **IR drop in the partition.** The plan expected the partition's static
-  drop below about 0.56% at 769 ps. Release 1.2's partition reads
-  0.59% at 840 ps and 0.64% at 769 ps (release 1.1: 0.51% at 840 ps),
+  drop below about 0.56% at 769 ps. The partition, whose layout is
+  release 1.2's, reads 0.59% at 840 ps and 0.64% at 769 ps (release 1.1: 0.51% at 840 ps),
   within the 1% share. The rise at 840 ps comes with the new layout, not
   with the period, and its cause was not traced.
 - **Routing reserve at the centre crossing.** Global routing at the top
-  keeps 15% of M2 and M4 and nothing on M3, as in release 1.1, and release
-  1.2's top routed with no overflow left and no DRC. A reserve on M3 was
+  keeps 15% of M2 and M4 and nothing on M3, as in release 1.1, and the
+  new top routed with no overflow left and no DRC. A reserve on M3 was
   not tried again on the new layout, so the finding of
   runs/2026-12-21-closure.rst (the gcell at `u_part0`'s inner corner one
   track short with 15% on M3) stands.
-- **Thin margins.** Hold at FF is +8.6 ps in the top's sign-off, on the
-  scan link from the spare flop `spare_03_9` to the `SI` pin of
-  `action_select[2]`, and +10.4 ps in flat timing, from the input
-  `key_data[31]` to the input stage's register; scan links between the
-  result FIFO's slot registers follow at +11.0 and +11.5 ps (flat
-  timing's hold paths at FF). On the layouts of commit d9e987c the
-  thinnest was +5.4 ps, from the last merge stage to the action stage,
-  whose registers the new tree clocks 14 to 35 ps earlier at SS. The
-  flow's hold margin was not raised.
-- **Leaf spread at FF.** The share is judged at SS. At FF the top tree's
-  leaf spread is 27.4 ps and its mean +17.0 ps from the partitions', which
-  the clock check reports as notes; the trim after routing reads SS only.
+- **Thin margins.** Hold at FF is +11.5 ps in the top's sign-off and
+  +12.3 ps in flat timing, on paths between the result FIFO's slot
+  registers (`slot[11].word[126]` to `slot[0].word[90]` in sign-off, +12.3
+  to +12.8 ps for the four thinnest in flat timing). The flow's hold
+  margin was not raised.
+- **Core resets below the minimum.** A pulse shorter than the 6 ns minimum
+  that arrives while the returned reset is still low after an earlier
+  release could hold `core_release` low for only two `hclk` cycles, which
+  the `clk` side could miss at an `hclk` faster than `clk`. This follows
+  from reading the RTL; a sweep of nine pin offsets in the bench never
+  produced it.
+- **Leaf spread at FF.** The share is judged at SS. At FF the largest
+  leaf spread is 23.7 ps (`u_part3`) and the top's tree +8.7 ps from the
+  partitions', which the clock check reports as notes; the trim after
+  routing reads SS only.
 - **ECO stage and spares.** The ECO stage (`make eco`) still copies whole
   fan-in cones as new cells and does not yet draw on the spare cells,
-  whose use the specification describes (section 11.4). No timing ECO was
-  needed on release 1.2, since the second full pass left no violation, so
-  the scripted ECO stage was not run on this layout.
+  whose use the specification describes (section 11.4). The new layout
+  left no timing violation, so the scripted ECO stage was not run on it.
 - **Spare share at the top.** The top's spares take 0.87% of its cell
   area against the plan's "about 1%", because their number follows from
   the reach of a cluster along the column (Specification, section 11.4).
@@ -278,8 +328,12 @@ levels, stitched and flushed; both levels from RTL to GDS at 769 ps,
 SIGNOFF PASS with the grade's and the specification's configurations at
 both levels; flat timing at 769 and 840 ps, the budgets, the cell
 checks, the stand-alone constraints, the four-state runs and the scan
-flush; the top tree's leaf spread within its share (20.2 ps at SS); CI;
-and release 1.2, whose release run from a clean clone of commit d88a6ad
-passed every step with SIGNOFF PASS for the four configurations.
-Sign-off's clock skew figure of the partition, 25.5 ps beside
-the 25 ps share in release 1.1, is 23.2 ps.
+flush; the top tree's leaf spread within its share (19.5 ps at SS); CI;
+release 1.2, whose release run from a clean clone of commit d88a6ad
+passed every step with SIGNOFF PASS for the four configurations; and,
+after it, the core reset order, with two directed cases in the bench,
+`scan_en` timed in mode `shift` at both levels, the top's IR share on the
+plan's bump array, and the bench's expectation of `LOST` after core
+resets that the synchronizer may miss, which the README listed as open
+while the bench was locked. Sign-off's clock skew figure of the
+partition is 23.2 ps against its 25 ps share.
