@@ -254,7 +254,7 @@ came out at 244.8 ps. A top built with the tap's leeway at 4 ps in place
 of 8 ps got the same two stages and the same tree, and that change was
 not kept.
 
-In a scratch session of flat timing on the routed layout, the two delay
+In a scratch run of flat timing on the routed layout, the two delay
 stages taken to their regular-threshold flavours (``BUFx4_ASAP7_75t_R``
 and ``BUFx6f_ASAP7_75t_R``, same footprint) read::
 

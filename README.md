@@ -260,7 +260,7 @@ and what the new layout left as it was.
   and after routing the top's tree read 4.6 ps shallower than at the tree
   step. A smaller leeway for the tap (4 ps in place of 8) gave the same
   tree, since the delay stages had already met it there. The release 1.2
-  layout read -1.2 ps. In a scratch flat-timing session on this layout,
+  layout read -1.2 ps. In a scratch run of flat timing on this layout,
   the regular-threshold flavours of the top's two delay stages below the
   tap took it to +1.5 ps at SS (+12.9 ps at FF, skew 29.4 ps) with setup
   unchanged; that change was not made to the layout, which would need its
