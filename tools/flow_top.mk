@@ -60,9 +60,9 @@ TOP_STAGES = 2_1_floorplan:flow/pcl_top/config.mk,flow/pcl_top/post_floorplan.tc
              3_3_place_gp:flow/pcl_top/post_global_place.tcl,flow/pcl_top/scan_chains.tcl,flow/common/scan_stitch.tcl,flow/common/spares.tcl,$(PART_ABSTRACT)/scan_chains.rpt \
              3_5_place_dp:flow/pcl_top/column_logic.tcl \
              3_6_place_repair_timing:flow/common/dont_use.tcl \
-             4_1_cts:flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
+             4_1_cts:$(PART_ABSTRACT)/routed_slow.rpt,flow/pcl_top/clock.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_cts.tcl,flow/pcl_top/clock_gates.tcl,flow/pcl_top/htree.tcl,flow/pcl_top/post_cts.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl,flow/pcl_top/scan_chains.tcl,flow/common/clock_report.tcl \
              5_1_grt:flow/pcl_top/route.mk,flow/pcl_top/column_logic.tcl,flow/pcl_top/pre_global_route.tcl,flow/pcl_top/post_global_route.tcl \
-             5_2_route:flow/pcl_top/post_detail_route.tcl,flow/common/clock_trim.tcl \
+             5_2_route:flow/pcl_top/post_detail_route.tcl,flow/pcl_top/tap_report.tcl,flow/common/clock_trim.tcl \
              6_1_fill:flow/pcl_top/finish.mk,flow/pcl_top/pre_final_report.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v
@@ -158,9 +158,11 @@ report-top: $(TOP_FINAL).odb
 	@cat $(TOP_BUILD)/routed_slow.rpt $(TOP_BUILD)/routed_fast.rpt
 
 # $(call tap_report,corner,libraries,partition view,report)
+# The partition's routed report of the same corner gives its mean's lag.
 define tap_report
 	ODB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) LIBS="$(2)" CORNER_NAME=$(1) \
 	  PARTITION=pcl_part PART_VIEW=$(3) TAP=htree_top_tap/Y CLOCK=clk VIEW_DERATE=1.05 \
+	  PART_REPORT=$(abspath $(PART_ABSTRACT))/routed_$(1).rpt \
 	  REPORT=$(4) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/pcl_top/tap_arrival.tcl > $(4:.rpt=.log) 2>&1 \
 	  || { tail -20 $(4:.rpt=.log); exit 1; }
