@@ -21,10 +21,10 @@ export HTREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export HTREE_LEG_BUFFER   = BUFx24_ASAP7_75t_SL
 
 # Sizes tried for the arm buffers, for the buffers of the top's branch
-# and for the delay stages below its tap. The tap may stand
-# HTREE_TAP_LEEWAY ps off the partition pins' mean, which leaves room
-# inside the 20 ps between taps. The branch and the tree below the tap
-# take at most HTREE_BRANCH_STAGES and HTREE_DELAY_STAGES more buffers.
+# and for the delay stages below its tap. A branch that brings the tap
+# more than half of HTREE_TAP_LEEWAY ps before the partition pins' mean
+# gets another stage. The branch and the tree below the tap take at most
+# HTREE_BRANCH_STAGES and HTREE_DELAY_STAGES more buffers.
 export HTREE_ARM_BUFFERS   = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export HTREE_TAP_BUFFERS   = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
                              BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
@@ -38,9 +38,11 @@ export HTREE_DELAY_STAGES  = 6
 
 # The partition's slow view gives its internal clock latency. The timer
 # reads that without the SDC's derates, so the report puts the SDC's late
-# cell derate on it.
-export PART_SLOW_VIEW   = $(PART_SLOW_LIB)
-export VIEW_LATE_DERATE = 1.05
+# cell derate on it. The partition's routed report at the slow corner
+# gives how far its registers' mean stands before its latest.
+export PART_SLOW_VIEW    = $(PART_SLOW_LIB)
+export VIEW_LATE_DERATE  = 1.05
+export PART_CLOCK_REPORT = $(PART_ABSTRACT)/routed_slow.rpt
 
 # ------------------------------------------------------------------------
 # Trees below the taps

@@ -28,7 +28,7 @@ proc route_estimate {} {
 
 proc figures {} {
   return [tap_figures $::env(HTREE_PARTITION) $::env(PART_SLOW_VIEW) htree_top_tap/Y \
-            $::env(HTREE_CLOCK) $::env(VIEW_LATE_DERATE)]
+            $::env(HTREE_CLOCK) $::env(VIEW_LATE_DERATE) $::env(PART_CLOCK_REPORT)]
 }
 
 # ------------------------------------------------------------------------
@@ -128,13 +128,13 @@ puts [format "post cts: arms %s west and %s east, partition pins %.1f ps apart" 
 # Top's branch
 # ------------------------------------------------------------------------
 
-# The top's tap should arrive with the partition pins, and the top's mean
-# insertion should meet the partitions' mean. When the tree below the tap
-# is shallower than a partition's, it gets delay stages below the tap
-# until the arrival wanted at the tap falls within reach of the pins. The
-# branch's buffers are then sized to hit that arrival, and when the
-# branch is too fast it gets more stages. The tree below moves with the
-# tap.
+# The top's tap should arrive with the partition pins, and the top's tree
+# below its tap should match the partitions' trees below their pins, the
+# share of skew that the specification gives the top's tree. When the
+# top's tree is the shallower, delay stages go below the tap, each sized
+# for the tree nearest the partitions', for as long as a stage brings it
+# nearer. The branch's buffers are then sized for the tap to arrive with
+# the pins, and a branch that is too fast gets more stages.
 
 # New buffer after the driver of a net, taking over the net's loads
 proc insert_stage {net name master} {
@@ -154,6 +154,40 @@ proc insert_stage {net name master} {
   $inst setPlacementStatus PLACED
   $output setSigType CLOCK
   return $inst
+}
+
+# A stage taken out again: its loads go back to the net that feeds it
+proc remove_stage {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# A delay stage sized for the top's tree nearest the partitions' mean
+# tree, returning the top's tree against that mean
+proc size_delay_stage {name sinks part_tree} {
+  set inst [[ord::get_db_block] findInst $name]
+  set best ""
+  foreach master $::env(HTREE_DELAY_BUFFERS) {
+    $inst swapMaster [htree_master $master]
+    set offset [expr {[top_tree_below $sinks htree_top_tap/Y] - $part_tree}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+      set best [list $offset $master]
+    }
+  }
+  $inst swapMaster [htree_master [lindex $best 1]]
+  estimate_parasitics -global_routing
+  set offset [expr {[top_tree_below $sinks htree_top_tap/Y] - $part_tree}]
+  puts [format "post cts: delay stage %s (%s), top's tree %+.1f ps from the partitions' mean" \
+    $name [lindex $best 1] $offset]
+  return $offset
 }
 
 # Sizes of the branch's last stage and of the tap for an arrival at the
@@ -185,47 +219,41 @@ proc match_top_branch {} {
   set leeway $::env(HTREE_TAP_LEEWAY)
   unset_dont_touch [get_cells -quiet {htree_top_tap htree_top_stage* htree_top_delay*}]
   unset_dont_touch [get_nets -quiet {clk_top_stage* clk_top_delay*}]
+  set sinks [clock_sinks $::env(HTREE_PARTITION) $::env(HTREE_CLOCK)]
+  set part_tree [dict get [figures] part_tree]
 
-  # Delay stages below the tap
-  set delays [llength [get_cells -quiet htree_top_delay*]]
-  set last [expr {$delays ? "htree_top_delay_[expr {$delays - 1}]" : "htree_top_tap"}]
-  set tap_net [[[$block findInst $last] findITerm Y] getNet]
-  set figures [figures]
-  while {1} {
-    set below [expr {[dict get $figures top_mean] - [dict get $figures top_arrival]}]
-    set want  [expr {[dict get $figures part_mean] - $below}]
-    set pins  [dict get $figures pin_mean]
-    if {$want <= $pins + $leeway || $delays >= $::env(HTREE_DELAY_STAGES)} {
+  # Delay stages below the tap: the last one is sized again, and more
+  # are added while one brings the top's tree nearer the partitions'
+  set delays [lsort -dictionary [lmap cell [get_cells -quiet htree_top_delay*] {get_full_name $cell}]]
+  if {[llength $delays]} {
+    size_delay_stage [lindex $delays end] $sinks $part_tree
+  }
+  while {[llength $delays] < $::env(HTREE_DELAY_STAGES)} {
+    set short [expr {$part_tree - [top_tree_below $sinks htree_top_tap/Y]}]
+    if {$short <= 0} {
       break
     }
-    set name  "htree_top_delay_$delays"
-    set delay [insert_stage $tap_net $name [htree_master [lindex $::env(HTREE_DELAY_BUFFERS) 0]]]
+    set last [expr {[llength $delays] ? [lindex $delays end] : "htree_top_tap"}]
+    set name "htree_top_delay_[llength $delays]"
+    set inst [insert_stage [[[$block findInst $last] findITerm Y] getNet] $name \
+                [htree_master [lindex $::env(HTREE_DELAY_BUFFERS) 0]]]
     route_estimate
-    set best ""
-    foreach master $::env(HTREE_DELAY_BUFFERS) {
-      $delay swapMaster [htree_master $master]
-      set step [expr {[pin_arrival $name/Y] - [pin_arrival htree_top_tap/Y]}]
-      set miss [expr {abs($want - $step - $pins)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $master]
-      }
+    if {abs([size_delay_stage $name $sinks $part_tree]) >= $short} {
+      remove_stage $inst
+      route_estimate
+      puts [format "post cts: no delay stage added, top's tree %.1f ps short of the partitions' mean" $short]
+      break
     }
-    $delay swapMaster [htree_master [lindex $best 1]]
-    estimate_parasitics -global_routing
-    set tap_net [[$delay findITerm Y] getNet]
-    incr delays
-    set figures [figures]
-    puts [format "post cts: delay stage %s (%s), tree below the tap now %.1f ps" $name \
-      [lindex $best 1] [expr {[dict get $figures top_mean] - [dict get $figures top_arrival]}]]
+    lappend delays $name
   }
 
   # Branch stages above the tap
-  set target [expr {min(max($want, $pins - $leeway), $pins + $leeway)}]
+  set pins   [dict get [figures] pin_mean]
   set tap    [$block findInst htree_top_tap]
   set stage  [[[$tap findITerm A] getNet] getFirstOutput]
   set stage  [$stage getInst]
   set added  [llength [get_cells -quiet htree_top_stage_*]]
-  while {[size_branch $stage $target] < -$leeway / 2.0 && $added < $::env(HTREE_BRANCH_STAGES)} {
+  while {[size_branch $stage $pins] < -$leeway / 2.0 && $added < $::env(HTREE_BRANCH_STAGES)} {
     set stage [insert_stage [[$stage findITerm Y] getNet] "htree_top_stage_$added" \
                  [htree_master [lindex $::env(HTREE_TAP_BUFFERS) 0]]]
     route_estimate

@@ -13,7 +13,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set figures [tap_figures $::env(PARTITION) $::env(PART_VIEW) $::env(TAP) $::env(CLOCK) $::env(VIEW_DERATE)]
+set figures [tap_figures $::env(PARTITION) $::env(PART_VIEW) $::env(TAP) $::env(CLOCK) $::env(VIEW_DERATE) \
+               $::env(PART_REPORT)]
 write_tap_report $figures $::env(REPORT) "Tap arrival of the routed top, extracted parasitics" $::env(CORNER_NAME)
 
 set channel [open $::env(REPORT) a]

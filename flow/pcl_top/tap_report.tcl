@@ -76,20 +76,53 @@ proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+# Top's tree below its tap: the mean late arrival at its sinks less the
+# tap's
+proc top_tree_below {sinks tap} {
+  set times [lmap iterm $sinks {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [pin_arrival $tap]}]
+}
+
 proc pin_slew {pin} {
   return [get_property [get_pins $pin] slew_max_rise]
+}
+
+# Lag of a partition's mean clock arrival behind its latest
+# The view gives only the earliest and the latest register, and the mean
+# of a partition's registers need not lie midway between them. The
+# partition's routed report gives min, mean and max over all its register
+# and SRAM clock pins at one corner with derates; the lag of the mean
+# behind the latest is taken from there and put on the view's latest.
+proc partition_clock_lag {report} {
+  if {![file readable $report]} {
+    error "tap report: no partition report $report"
+  }
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -glob $lines "clock: late clock arrival*"]
+  if {$start >= 0} {
+    foreach line [lrange $lines $start+1 $start+3] {
+      if {[regexp {^\s+all\s+\d+ pins\s+min\s+(\S+)\s+mean\s+(\S+)\s+max\s+(\S+)} $line -> low mean high]} {
+        return [expr {$high - $mean}]
+      }
+    }
+  }
+  error "tap report: no clock arrivals of all pins in $report"
 }
 
 # Arrivals at the taps, the partitions' insertion by their views and the
 # top's own registers and SRAMs on the core clock
 #   partition   master of the hardened partition
-#   view        its slow timing view
+#   view        its timing view at the corner loaded
 #   tap         output pin of the top's tap buffer
 #   derate      late cell derate, put on the views' latency
-proc tap_figures {partition view tap clock derate} {
+#   report      the partition's routed report at the same corner
+proc tap_figures {partition view tap clock derate report} {
   set block [ord::get_db_block]
   set tables [view_clock_tables $view clk]
-  set figures [dict create tap $tap]
+  set lag [partition_clock_lag $report]
+  set figures [dict create tap $tap lag $lag]
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition} {
@@ -101,7 +134,7 @@ proc tap_figures {partition view tap clock derate} {
     set early   [expr {$derate * [table_value [dict get $tables min] $slew]}]
     set late    [expr {$derate * [table_value [dict get $tables max] $slew]}]
     dict set figures partitions [$inst getName] [list $arrival $slew $early $late \
-      [expr {$arrival + ($early + $late) / 2}] [expr {$arrival + $late}]]
+      [expr {$arrival + $late - $lag}] [expr {$arrival + $late}]]
   }
 
   set times [lmap iterm [clock_sinks $partition $clock] {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
@@ -114,17 +147,22 @@ proc tap_figures {partition view tap clock derate} {
 
   set taps [list [dict get $figures top_arrival]]
   set means {}
+  set trees {}
   set latest 0
   dict for {name values} [dict get $figures partitions] {
     lappend taps  [lindex $values 0]
     lappend means [lindex $values 4]
+    lappend trees [expr {[lindex $values 4] - [lindex $values 0]}]
     set latest [expr {max($latest, [lindex $values 5])}]
   }
   set pins [lrange $taps 1 end]
   dict set figures pin_mean   [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
   dict set figures tap_spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
   dict set figures part_mean  [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+  dict set figures part_tree  [expr {[tcl::mathop::+ {*}$trees] / [llength $trees]}]
   dict set figures part_max   $latest
+  dict set figures top_tree   [expr {[dict get $figures top_mean] - [dict get $figures top_arrival]}]
+  dict set figures tree_offset [expr {[dict get $figures top_tree] - [dict get $figures part_tree]}]
   dict set figures offset     [expr {[dict get $figures top_mean] - [dict get $figures part_mean]}]
   return $figures
 }
@@ -138,7 +176,7 @@ proc write_tap_report {figures file title {corner slow}} {
     "Late rising arrival at the $corner corner with derates, in ps, from the clk pin." \
     "A partition's internal latency is its timing view's earliest and latest" \
     "register at the pin's slew, with the late derate. Its mean insertion is" \
-    "taken midway between them." "" \
+    [format "its latest less the lag of the mean behind the latest (%.1f ps) in its routed report." [dict get $figures lag]] "" \
     [format "%-24s %8s %6s %9s %9s %10s %10s" Tap Arrival Slew "View min" "View max" "Mean ins." "Max ins."]]
   dict for {name values} [dict get $figures partitions] {
     lassign $values arrival slew early late mean latest
@@ -154,9 +192,11 @@ proc write_tap_report {figures file title {corner slow}} {
     "in place of a view's latency." "" \
     [format "%-56s %8.1f   limit  20" "Spread of the five taps" [dict get $figures tap_spread]] \
     [format "%-56s %8.1f" "Top's tap against the partition pins' mean" [expr {$arrival - [dict get $figures pin_mean]}]] \
-    [format "%-56s %8.1f" "Top's tree below its tap, mean" [expr {[dict get $figures top_mean] - $arrival}]] \
+    [format "%-56s %8.1f" "Top's tree below its tap, mean" [dict get $figures top_tree]] \
+    [format "%-56s %8.1f" "Partitions' trees below their pins, mean" [dict get $figures part_tree]] \
     [format "%-56s %8.1f" "Top's tree, leaf spread" [expr {[dict get $figures top_max] - [dict get $figures top_min]}]] \
-    [format "%-56s %8.1f   limit  10" "Top's mean insertion against the partitions' mean" [dict get $figures offset]] \
+    [format "%-56s %8.1f   limit  10" "Top's tree against the partitions' mean tree" [dict get $figures tree_offset]] \
+    [format "%-56s %8.1f" "Top's mean insertion against the partitions' mean" [dict get $figures offset]] \
     [format "%-56s %8.1f   limit 595" "Largest insertion, partitions" [dict get $figures part_max]] \
     [format "%-56s %8.1f   limit 595" "Largest insertion, top" [dict get $figures top_max]]
   set channel [open $file w]
