@@ -75,6 +75,11 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-23  pcl_part  3daec3c     rel 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-23-reset-scan-ir.rst
 2026-12-23  pcl_top   3daec3c     S/O 769       +33.7      0          +11.5     0         0      3,334 um2   2026-12-23-reset-scan-ir.rst
 2026-12-23  pcl_top   3daec3c     S/O 840       +90.5      0          +11.5     0         0      3,334 um2   2026-12-23-reset-scan-ir.rst
+2026-12-23  pcl_top   e8186cd     routed (d)    +40.5      0          +11.9     0         0      3,325 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_part  e8186cd     S/O 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_part  e8186cd     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_top   e8186cd     S/O 769       +48.1      0          +11.1     0         0      3,328 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_top   e8186cd     S/O 840 (e)   +119.1     0          +11.1     0         0      3,328 um2   2026-12-23-top-tree.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
 
 (a) The whole runs failed ``levels`` alone, having started before the
@@ -91,3 +96,11 @@ at the partition, whose endpoint counts the new scan-enable constraints
 move; the figures were recorded again and the runs of commit 3daec3c on
 the same layouts passed. The top's runs of commit 3daec3c ran with
 ``--record``.
+
+(d) A scratch build: the build of commit 0df6668 with the top's flow run
+again from the tree step with the change of commit e8186cd; the flow's
+own report of the routed top with the partitions' views.
+
+(e) The run inside ``make signoff`` was killed for want of memory and
+left no verdict; the row is its run again alone on the same layout.
+The four runs of commit e8186cd ran with ``--record``.

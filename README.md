@@ -23,19 +23,17 @@ log-depth prefix OR with a parallel encoder (Specification, sections 4.1
 and 13); scan, hold cells, spares and repair then add the rest.
 
 **Status: release 1.2 is commit d88a6ad (tag `release-1.2`). The
-commits after it mend three of its faults and were laid out again from
+commits after it mend four of its faults and were laid out again from
 RTL** (section Changes after release 1.2). `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit 0df6668 built both
-levels. Its partition runs failed only the record check, since the new
-scan-enable constraints move the partition's endpoint counts, so those
-figures were recorded again (commit 3daec3c). On the same layouts,
-`pcl_part` and `pcl_part_1300` then gave SIGNOFF PASS with the release
-bars, and `pcl_top` and `pcl_top_1300` gave SIGNOFF PASS with `--record`,
-29 checks each, and the top's new figures are in `runs/signoff.csv`. Every
-project check passed at 769 and 840 ps except one: the top's clock tree
-below its tap is 11.7 ps shallower than the partitions' at SS, against a
-share of 10 ps (Open items). The figures below come from that build and
-those runs (runs/2026-12-23-reset-scan-ir.rst, section 4).
+SIGNOFF_FLAGS=--record` from a clean clone of commit e8186cd built both
+levels from RTL and gave SIGNOFF PASS for `pcl_part`, `pcl_part_1300`
+and `pcl_top_1300`, and every project check passed at 769 and 840 ps,
+the clock check's share for the top's tree included (-0.4 ps against
+10 ps at SS). Its `pcl_top` run was killed by the kernel for want of
+memory, with a CI run beside it, and gave no verdict; run again alone
+with `--record` on the same layout, it gave SIGNOFF PASS. The figures
+of all four runs are in `runs/signoff.csv`, and those below come from
+that build and those runs (runs/2026-12-23-top-tree.rst, section 4).
 `signoff/pending` is empty.
 
 ## Changes after release 1.2
@@ -63,6 +61,16 @@ reset's timing at the AHB port and the timing of `CORE_RESET`.
   grid carries them with 2 um M8 and M9 straps and M7 over the partitions
   at a hundredth of their side (Specification, section 12, integration
   notes, section 4).
+- **Top's clock tree against the partitions'.** The layout of commit
+  0df6668 had the top's tree below its tap 11.7 ps shallower than the
+  partitions' mean at SS, against a share of 10 ps, because the flow took
+  a partition's mean latency as the midpoint of its timing view's
+  earliest and latest register and matched whole insertions with the tap
+  off the partition pins. The flow now takes the partition's mean from its
+  routed report, sizes the delay stages below the tap for the tree below
+  the tap, and after routing picks the threshold flavours of the buffers
+  between the tap and the tree's first branch on the extracted wires
+  (Specification, section 10.4). The top's tree now reads -0.4 ps.
 - **Documents.** When a core reset counts as overlapping the AHB reset and
   what a commit then gives, the clock ranges (`clk` 769 to 840 ps, `hclk`
   2 ns or slower), when a `STATUS` read samples its fields, and that a
@@ -144,35 +152,35 @@ project check.
 ## Targets and results
 
 Each row gives a target of the specification, its limit and the figures
-of the layouts built from commit 0df6668 at the 1.30 GHz grade (769 ps) and
+of the layouts built from commit e8186cd at the 1.30 GHz grade (769 ps) and
 at the specification's 1.19 GHz (840 ps), with the run that made them. The
-sign-off figures come from the runs of commit 3daec3c on those layouts and
-the project checks' figures from the `make signoff` run of commit 0df6668
-(runs/2026-12-23-reset-scan-ir.rst, section 4). Slack is at SS (0.63 V,
+figures come from the `make signoff` run of commit e8186cd, and the
+top's at 840 ps from its sign-off run again on the same layout
+(runs/2026-12-23-top-tree.rst, section 4). Slack is at SS (0.63 V,
 100 C) with 5% OCV for setup, and at FF for hold. Rows without a period do
 not depend on it.
 
 | Target | Limit | 769 ps | 840 ps | Run |
 |---|---|---|---|---|
 | Core clock, setup / hold, partition | 0 | +29.6 / +14.5 ps | +100.6 / +14.5 ps | sign-off of pcl_part_1300, pcl_part |
-| Core clock, setup / hold, top | 0 | +33.7 / +11.5 ps | +90.5 / +11.5 ps | sign-off of pcl_top_1300, pcl_top |
-| Flat timing, func, setup / hold | 0 | +24.7 / +12.3 ps | +95.7 / +12.3 ps | `make checks` |
-| Flat timing, shift (100 MHz), setup / hold | 0 | +257.4 / +12.3 ps | | `make checks` |
-| Flat timing, `scan_en` in shift, setup / hold | 0 | +6,919.4 ps SS / +50.5 ps FF | | `make checks` |
-| Insertion, clk pin to every flop and SRAM | 595 ps | 459.4 ps SS, 311.6 ps FF | | `make checks` |
-| Skew over every flop and SRAM | 100 ps | 21.4 ps SS, 24.3 ps FF | | `make checks` |
-| Arrival at the five taps | within 20 ps | 7.7 ps SS, 6.2 ps FF | | `make checks` |
-| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 19.5 ps | | `make checks` |
-| Top's tree against the partitions' mean (share, at SS) | 10 ps | **-11.7 ps, missed** (FF +8.7 ps, not a limit) | | `make checks` |
-| Partition port budgets in flat timing | 0 | worst setup +50.9 ps (scan_in), hold +24.8 ps (scan_in) | | `make checks` |
+| Core clock, setup / hold, top | 0 | +48.1 / +11.1 ps | +119.1 / +11.1 ps | sign-off of pcl_top_1300, pcl_top |
+| Flat timing, func, setup / hold | 0 | +24.7 / +11.9 ps | +95.7 / +11.9 ps | `make checks` |
+| Flat timing, shift (100 MHz), setup / hold | 0 | +254.7 / +11.9 ps | | `make checks` |
+| Flat timing, `scan_en` in shift, setup / hold | 0 | +7,001.9 ps SS / +44.0 ps FF | | `make checks` |
+| Insertion, clk pin to every flop and SRAM | 595 ps | 467.2 ps SS, 315.4 ps FF | | `make checks` |
+| Skew over every flop and SRAM | 100 ps | 24.7 ps SS, 27.5 ps FF | | `make checks` |
+| Arrival at the five taps | within 20 ps | 3.3 ps SS, 9.3 ps FF | | `make checks` |
+| Leaf spread in each tree (share of the skew, at SS) | 25 ps | partitions 16.5 ps, top 20.2 ps | | `make checks` |
+| Top's tree against the partitions' mean (share, at SS) | 10 ps | -0.4 ps (FF +15.2 ps, not a limit) | | `make checks` |
+| Partition port budgets in flat timing | 0 | worst setup +73.0 ps (wr), hold +25.9 ps (scan_in) | | `make checks` |
 | Scan chains, longest clk chain against their mean (project goal) | within 10% | 1,637 or 1,638 flops in each of the ten clk chains, spares included | | `make scan-sim-top` |
-| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.67% top | | `make checks` |
-| SLVT share of cells | 32% | 10.58% partition, 22.09% top | | `make checks` |
+| Hold buffers, share of cell area | under 10% | 5.74% partition, 0.77% top | | `make checks` |
+| SLVT share of cells | 32% | 10.58% partition, 22.33% top | | `make checks` |
 | Spare cells, share of cell area (plan) | about 1% | 1.04% partition, 0.87% top | | `make spares` |
 | Partition outline and utilization | square, 46% | 261.36 um square, 45.7% | | sign-off of pcl_part |
 | Die area goals | partition 66,500 to 69,500 um2, top at most 306,000 um2 | 68,309 um2, 300,809 um2 | | sign-off of each level |
 | Routing layers | partition M1-M6, top M1-M7, M8/M9 power | met | | sign-off, `make checks` |
-| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 615.7 mW | 138.0 / 590.7 mW | sign-off of each level |
+| Power, partition / top (the top's counts the four partitions) | (estimate) | 143.7 / 615.6 mW | 138.0 / 590.6 mW | sign-off of each level |
 | Static IR drop, partition share | 1% | 0.64% | 0.59% | sign-off of pcl_part_1300, pcl_part |
 | Static IR drop, top share, on the plan's 100 um bump array | 2% | VDD 1.30%, VSS 1.63% | VDD 1.24%, VSS 1.56% | sign-off of pcl_top_1300, pcl_top |
 | Throughput | 1 key per cycle | 1.000 | 1.000 | bench, `+test=workload` |
@@ -189,7 +197,7 @@ NOR2x1, an AOI22x1, an OAI22x1 and a scan flop, with a low and a high tie
 (Specification, section 11.4). Every spare input and the flop's D pin are
 on the low tie, the gates' outputs are open, and the spare flops are on
 `clk` and in the scan chains. The table is `make spares` on the layouts
-built from commit 0df6668.
+built from commit e8186cd.
 
 | Level | Clusters | Gates | Flops | Ties | Area | Share of cell area |
 |---|---|---|---|---|---|---|
@@ -244,28 +252,9 @@ out of the checkout.
 
 ## Open items
 
-`signoff/pending` lists nothing. What stays open is one project check
-missed by the new layout, the limits of the estimates, margins found thin,
-and what the new layout left as it was.
+`signoff/pending` lists nothing. What stays open is the limits of the
+estimates, margins found thin, and what the new layout left as it was.
 
-- **Top's clock tree against the partitions' (missed).** The clock check
-  reads the top's tree below its tap 11.7 ps shallower than the partitions'
-  mean at SS (244.8 against 256.5 ps), against a share of 10 ps; at FF it is
-  +8.7 ps. The mean insertions differ by only 4.8 ps (446.6 against
-  451.4 ps) and the skew is 21.4 ps against 100, because the flow matches
-  the top's tap to the partitions by their whole insertion: it adds delay
-  stages below the tap and then sizes the branch above it. The flow takes a
-  partition's mean latency as the midpoint of its timing view's earliest
-  and latest register, which lies 6.7 ps before the mean of its registers,
-  and after routing the top's tree read 4.6 ps shallower than at the tree
-  step. A smaller leeway for the tap (4 ps in place of 8) gave the same
-  tree, since the delay stages had already met it there. The release 1.2
-  layout read -1.2 ps. In a scratch run of flat timing on this layout,
-  the regular-threshold flavours of the top's two delay stages below the
-  tap took it to +1.5 ps at SS (+12.9 ps at FF, skew 29.4 ps) with setup
-  unchanged; that change was not made to the layout, which would need its
-  sign-off again. `make signoff` therefore fails its `check-clocks` step on
-  this layout.
 - **Sign-off command's launcher.** In the first release-mode run (commit
   b35ce22), `pcl_top_1300`'s mutant check stopped before its bench ran,
   on the sign-off command's own launcher ("Text file busy"), and that run
@@ -294,21 +283,22 @@ and what the new layout left as it was.
   not tried again on the new layout, so the finding of
   runs/2026-12-21-closure.rst (the gcell at `u_part0`'s inner corner one
   track short with 15% on M3) stands.
-- **Thin margins.** Hold at FF is +11.5 ps in the top's sign-off and
-  +12.3 ps in flat timing, on paths between the result FIFO's slot
-  registers (`slot[11].word[126]` to `slot[0].word[90]` in sign-off, +12.3
-  to +12.8 ps for the four thinnest in flat timing). The flow's hold
-  margin was not raised.
+- **Thin margins.** Hold at FF is +11.1 ps in the top's sign-off and
+  +11.9 ps in flat timing, both on the scan path from the result FIFO's
+  `slot[20].word[74]` to the scan input of `slot[9].word[133]`. The flow's
+  hold margin was not raised.
 - **Core resets below the minimum.** A pulse shorter than the 6 ns minimum
   that arrives while the returned reset is still low after an earlier
   release could hold `core_release` low for only two `hclk` cycles, which
   the `clk` side could miss at an `hclk` faster than `clk`. This follows
   from reading the RTL; a sweep of nine pin offsets in the bench never
   produced it.
-- **Leaf spread at FF.** The share is judged at SS. At FF the largest
-  leaf spread is 23.7 ps (`u_part3`) and the top's tree +8.7 ps from the
-  partitions', which the clock check reports as notes; the trim after
-  routing reads SS only.
+- **Clock shares at FF.** The shares are judged at SS. At FF the largest
+  leaf spread is 23.7 ps (`u_part2`) and the top's tree is 15.2 ps deeper
+  than the partitions' mean, which the clock check reports as notes; the
+  flow tunes both at SS only. The top's tree has SLVT buffers and longer
+  wires and the partitions' LVT buffers, so trees matched at SS part at
+  FF; this was reasoned from the trees' make-up and not traced further.
 - **ECO stage and spares.** The ECO stage (`make eco`) still copies whole
   fan-in cones as new cells and does not yet draw on the spare cells,
   whose use the specification describes (section 11.4). The new layout
@@ -328,12 +318,13 @@ levels, stitched and flushed; both levels from RTL to GDS at 769 ps,
 SIGNOFF PASS with the grade's and the specification's configurations at
 both levels; flat timing at 769 and 840 ps, the budgets, the cell
 checks, the stand-alone constraints, the four-state runs and the scan
-flush; the top tree's leaf spread within its share (19.5 ps at SS); CI;
+flush; the top tree's leaf spread within its share (20.2 ps at SS); CI;
 release 1.2, whose release run from a clean clone of commit d88a6ad
 passed every step with SIGNOFF PASS for the four configurations; and,
 after it, the core reset order, with two directed cases in the bench,
 `scan_en` timed in mode `shift` at both levels, the top's IR share on the
-plan's bump array, and the bench's expectation of `LOST` after core
+plan's bump array, the bench's expectation of `LOST` after core
 resets that the synchronizer may miss, which the README listed as open
-while the bench was locked. Sign-off's clock skew figure of the
+while the bench was locked, and the top's clock tree within its share
+against the partitions' (-0.4 ps at SS against 10 ps). Sign-off's clock skew figure of the
 partition is 23.2 ps against its 25 ps share.
