@@ -159,7 +159,29 @@ The project's checks read, on flat timing::
 The CI entry point passed 12 of 12 steps in a clean clone of commit
 e8186cd with an empty home folder.
 
-5 Not run
+5 Sign-off again against the recorded figures
+=============================================
+
+With the figures recorded (commit dd09816), ``make signoff`` ran without
+``--record`` in another clean clone, an empty build folder behind its
+link, and with nothing else on the machine. It built both levels from RTL
+again and passed every step::
+
+    checkout                 PASS        0s  commit dd09816, 0 files differ from it
+    part                     PASS      172s
+    top                      PASS     1306s
+    signoff-pcl_part         PASS     1144s  SIGNOFF PASS pcl_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-pcl_part_1300    PASS     1154s  SIGNOFF PASS pcl_part_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-pcl_top          PASS     3044s  SIGNOFF PASS pcl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-pcl_top_1300     PASS     3025s  SIGNOFF PASS pcl_top_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    check-flat-timing ... scan-sim-top   PASS (15 steps)
+    signoff: every level passed the sign-off command and the project's checks
+
+The record check compared each run with ``runs/signoff.csv`` and passed.
+The top's setup, hold and power and the clock check's figures equal those
+of section 4 (top's tree -0.4 ps at SS, +15.2 ps at FF).
+
+6 Not run
 =========
 
 - No release was made, and the runs did not use the release bars.

@@ -80,6 +80,10 @@ Date        Level     Commit      Stage         WNS (ps)   TNS (ps)   Hold      
 2026-12-23  pcl_part  e8186cd     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-23-top-tree.rst
 2026-12-23  pcl_top   e8186cd     S/O 769       +48.1      0          +11.1     0         0      3,328 um2   2026-12-23-top-tree.rst
 2026-12-23  pcl_top   e8186cd     S/O 840 (e)   +119.1     0          +11.1     0         0      3,328 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_part  dd09816     S/O 769       +29.6      0          +14.5     0         0      2,514 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_part  dd09816     S/O 840       +100.6     0          +14.5     0         0      2,514 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_top   dd09816     S/O 769       +48.1      0          +11.1     0         0      3,328 um2   2026-12-23-top-tree.rst
+2026-12-23  pcl_top   dd09816     S/O 840       +119.1     0          +11.1     0         0      3,328 um2   2026-12-23-top-tree.rst
 ==========  ========  ==========  ============  =========  =========  ========  ========  =====  ==========  ====================================
 
 (a) The whole runs failed ``levels`` alone, having started before the

@@ -23,17 +23,16 @@ log-depth prefix OR with a parallel encoder (Specification, sections 4.1
 and 13); scan, hold cells, spares and repair then add the rest.
 
 **Status: release 1.2 is commit d88a6ad (tag `release-1.2`). The
-commits after it mend four of its faults and were laid out again from
-RTL** (section Changes after release 1.2). `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit e8186cd built both
-levels from RTL and gave SIGNOFF PASS for `pcl_part`, `pcl_part_1300`
-and `pcl_top_1300`, and every project check passed at 769 and 840 ps,
+commits after it mend three of its faults, change how the flow tunes the
+top's clock tree, and were laid out again from RTL** (section Changes
+after release 1.2). `make signoff` from a clean clone of commit dd09816 built both levels from RTL and passed every step:
+SIGNOFF PASS for `pcl_part`, `pcl_part_1300` (29 checks each), `pcl_top`
+and `pcl_top_1300` (30 checks each, the record check against
+`runs/signoff.csv` included), and every project check at 769 and 840 ps,
 the clock check's share for the top's tree included (-0.4 ps against
-10 ps at SS). Its `pcl_top` run was killed by the kernel for want of
-memory, with a CI run beside it, and gave no verdict; run again alone
-with `--record` on the same layout, it gave SIGNOFF PASS. The figures
-of all four runs are in `runs/signoff.csv`, and those below come from
-that build and those runs (runs/2026-12-23-top-tree.rst, section 4).
+10 ps at SS). The figures in `runs/signoff.csv` were recorded from the
+same layouts in a run of commit e8186cd, and the figures below come from
+those builds and runs (runs/2026-12-23-top-tree.rst, sections 4 and 5).
 `signoff/pending` is empty.
 
 ## Changes after release 1.2
@@ -61,16 +60,14 @@ reset's timing at the AHB port and the timing of `CORE_RESET`.
   grid carries them with 2 um M8 and M9 straps and M7 over the partitions
   at a hundredth of their side (Specification, section 12, integration
   notes, section 4).
-- **Top's clock tree against the partitions'.** The layout of commit
-  0df6668 had the top's tree below its tap 11.7 ps shallower than the
-  partitions' mean at SS, against a share of 10 ps, because the flow took
-  a partition's mean latency as the midpoint of its timing view's
-  earliest and latest register and matched whole insertions with the tap
-  off the partition pins. The flow now takes the partition's mean from its
-  routed report, sizes the delay stages below the tap for the tree below
-  the tap, and after routing picks the threshold flavours of the buffers
-  between the tap and the tree's first branch on the extracted wires
-  (Specification, section 10.4). The top's tree now reads -0.4 ps.
+- **Top's clock tree.** The flow takes a partition's mean clock latency
+  from its routed report, where it took the midpoint of its timing view's
+  earliest and latest register; it sizes the delay stages below the top's
+  tap for the tree below the tap, where it matched whole insertions; and
+  after routing it picks the threshold flavours of the buffers between the
+  tap and the tree's first branch on the extracted wires (Specification,
+  section 10.4). The top's tree reads -0.4 ps from the partitions' mean at
+  SS, against a share of 10 ps (release 1.2: -1.2 ps).
 - **Documents.** When a core reset counts as overlapping the AHB reset and
   what a commit then gives, the clock ranges (`clk` 769 to 840 ps, `hclk`
   2 ns or slower), when a `STATUS` read samples its fields, and that a
@@ -154,9 +151,9 @@ project check.
 Each row gives a target of the specification, its limit and the figures
 of the layouts built from commit e8186cd at the 1.30 GHz grade (769 ps) and
 at the specification's 1.19 GHz (840 ps), with the run that made them. The
-figures come from the `make signoff` run of commit e8186cd, and the
-top's at 840 ps from its sign-off run again on the same layout
-(runs/2026-12-23-top-tree.rst, section 4). Slack is at SS (0.63 V,
+figures come from the `make signoff` runs of commits e8186cd and
+dd09816, which gave the same layouts and figures
+(runs/2026-12-23-top-tree.rst, sections 4 and 5). Slack is at SS (0.63 V,
 100 C) with 5% OCV for setup, and at FF for hold. Rows without a period do
 not depend on it.
 
