@@ -62,12 +62,12 @@ The report's reader stops with an error on a missing report and on one
 without the line of all clock pins; both were seen on a missing file and
 on the top's own tap report given in its place.
 
-Before the flow ran, a scratch session on the routed top of commit
+Before the flow ran, a scratch run on the routed top of commit
 0df6668 read the new figures and ran the routed step alone: the tap report
 read the top's tree -11.8 ps from the partitions' mean (flat timing
 -11.7 ps), and the step chose ``BUFx4_ASAP7_75t_R``, ``BUFx6f_ASAP7_75t_SL``
 and ``BUFx8_ASAP7_75t_L`` for the two delay stages and the tree's first
-buffer, reading +0.8 ps. That session changed no committed database.
+buffer, reading +0.8 ps. That run changed no committed database.
 
 3 Scratch build
 ===============
